@@ -30,6 +30,14 @@ STAGE_COMMON = flow/load.tcl flow/plan.tcl flow/report.tcl flow/domains.tcl $(CO
 .PHONY: all synth floorplan macros pins pdn scan place ir cts route eco clocks gds views picture pictures clean-layout FORCE
 all: place picture
 
+# Python packages that the scripts import, pinned in requirements.txt
+.PHONY: python-packages python-check
+python-packages:
+	python3 -m pip install --disable-pip-version-check -r requirements.txt
+
+python-check:
+	@python3 scripts/check_python.py requirements.txt
+
 # Write a stamp of the inputs' contents, touching it only when they change
 define stamp
 	@mkdir -p $(@D)

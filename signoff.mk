@@ -183,7 +183,9 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: gds clocks views
+signoff:
+	@python3 scripts/check_python.py requirements.txt
+	@$(MAKE) --no-print-directory gds clocks views
 	@status=0; \
 	signoff run signoff/match_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \

@@ -17,7 +17,8 @@ The records of the runs are in this folder: ``multiplier_candidates.rst``,
 ``signoff-4.rst``, ``eco-1.rst``, ``signoff-5.rst``, ``ir-8.rst`` and
 ``signoff-7.rst``, which also records ``signoff-8``, ``mutants-2.rst``,
 ``eco-3.rst``, which also records ``signoff-9``, ``netsim-1.rst`` and
-``signoff-10.rst``, which also records ``release-1``.
+``signoff-10.rst``, which also records ``release-1``, and
+``python-check-1.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -423,3 +424,13 @@ The records of the runs are in this folder: ``multiplier_candidates.rst``,
      - 0
      - 10,295
      - 52.5%
+   * - python-check-1
+     - package check run without Pillow: stops before the first stage
+     - none
+     -
+     -
+     -
+     -
+     -
+     -
+     -
