@@ -3,6 +3,7 @@
  "files": [
   "rtl/lib/sync_bit.sv",
   "rtl/lib/sync_reset.sv",
+  "rtl/lib/clock_gate.sv",
   "rtl/lib/clamp_low.sv",
   "rtl/lib/clamp_high.sv",
   "rtl/lib/sram_256x128.sv",

@@ -4,6 +4,7 @@ module core #(
 ) (
   input  logic         eng_clk,
   input  logic         eng_rst_n,
+  input  logic         scan_en,
   input  logic         test_mode,
   output logic [13:0]  scan_out,
 
@@ -18,6 +19,7 @@ module core #(
   output logic         tok_tlast,
 
   input  logic         engine_reset_n,
+  input  logic         engine_waking,
   input  logic         drain_request,
   input  logic         start_toggle,
   input  logic         bist_toggle,
@@ -43,6 +45,17 @@ module core #(
 
   logic         rst_n;
   logic         reset_in_n;
+  logic         waking_seen;
+  logic [3:0]   reset_count;
+  logic         window_open;
+  logic         reset_window;
+  logic         engine_enable;
+  logic         engine_clk;
+  logic         control_clock_request;
+  logic         bist_clock_request;
+  logic         front_clock_request;
+  logic         search_clock_request;
+  logic         back_clock_request;
   logic         front_tready;
   logic         back_tvalid;
 
@@ -211,6 +224,46 @@ module core #(
     .rst_out_n (rst_n)
   );
 
+  // Open the register gates at the start of a reset
+  // The registers reset synchronously, so their gates open for the first eight
+  // cycles of a reset and then close while it stays held. The count powers up
+  // random, so the window also stays open while the always-on side reports its
+  // power-up wait. The AND after the register closes the window in the cycle
+  // that the reset releases.
+  sync_bit u_waking_sync (
+    .clk   (eng_clk),
+    .rst_n (1'b1),
+    .d     (engine_waking),
+    .q     (waking_seen)
+  );
+
+  always_ff @(posedge eng_clk) begin
+    if (rst_n) begin
+      reset_count <= '0;
+    end else if (!reset_count[3]) begin
+      reset_count <= reset_count + 4'd1;
+    end
+  end
+
+  always_ff @(posedge eng_clk) begin
+    window_open <= !rst_n && (!reset_count[3] || waking_seen);
+  end
+
+  assign reset_window = window_open && !rst_n;
+
+  // Gate the engine clock
+  // Every sink below takes engine_clk, except the request receivers of
+  // engine_control and the stream port registers, which stay on eng_clk.
+  assign engine_enable = control_clock_request || bist_clock_request || front_clock_request
+                         || search_clock_request || back_clock_request || reset_window;
+
+  clock_gate u_engine_gate (
+    .clk         (eng_clk),
+    .enable      (engine_enable),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
   // Drop the stream handshakes as soon as the reset asserts
   // The groups reset synchronously, so without this gate a beat or token
   // could still transfer at the first eng_clk edge of a reset.
@@ -222,7 +275,8 @@ module core #(
 
   // Window banks
   sram_256x128 u_window0 (
-    .clk        (eng_clk),
+    .clk        (engine_clk),
+    .scan_en    (scan_en),
     .ce         (window0_ce),
     .we         (window0_we),
     .addr       (window0_addr),
@@ -236,7 +290,8 @@ module core #(
   );
 
   sram_256x128 u_window1 (
-    .clk        (eng_clk),
+    .clk        (engine_clk),
+    .scan_en    (scan_en),
     .ce         (window1_ce),
     .we         (window1_we),
     .addr       (window1_addr),
@@ -250,7 +305,8 @@ module core #(
   );
 
   sram_256x128 u_window2 (
-    .clk        (eng_clk),
+    .clk        (engine_clk),
+    .scan_en    (scan_en),
     .ce         (window2_ce),
     .we         (window2_we),
     .addr       (window2_addr),
@@ -264,7 +320,8 @@ module core #(
   );
 
   sram_256x128 u_window3 (
-    .clk        (eng_clk),
+    .clk        (engine_clk),
+    .scan_en    (scan_en),
     .ce         (window3_ce),
     .we         (window3_we),
     .addr       (window3_addr),
@@ -279,7 +336,8 @@ module core #(
 
   // Chain links
   sram_256x128 u_link0 (
-    .clk        (eng_clk),
+    .clk        (engine_clk),
+    .scan_en    (scan_en),
     .ce         (link0_ce),
     .we         (link0_we),
     .addr       (link0_addr),
@@ -293,7 +351,8 @@ module core #(
   );
 
   sram_256x128 u_link1 (
-    .clk        (eng_clk),
+    .clk        (engine_clk),
+    .scan_en    (scan_en),
     .ce         (link1_ce),
     .we         (link1_we),
     .addr       (link1_addr),
@@ -308,7 +367,8 @@ module core #(
 
   // Row buffers
   sram_256x128 u_rowbuf0 (
-    .clk        (eng_clk),
+    .clk        (engine_clk),
+    .scan_en    (scan_en),
     .ce         (rowbuf0_ce),
     .we         (rowbuf0_we),
     .addr       (rowbuf0_addr),
@@ -322,7 +382,8 @@ module core #(
   );
 
   sram_256x128 u_rowbuf1 (
-    .clk        (eng_clk),
+    .clk        (engine_clk),
+    .scan_en    (scan_en),
     .ce         (rowbuf1_ce),
     .we         (rowbuf1_we),
     .addr       (rowbuf1_addr),
@@ -337,7 +398,8 @@ module core #(
 
   // Hash heads
   regfile_128x64 u_head0 (
-    .clk        (eng_clk),
+    .clk        (engine_clk),
+    .scan_en    (scan_en),
     .ren        (head0_ren),
     .raddr      (head0_raddr),
     .rdata      (head0_rdata),
@@ -354,7 +416,8 @@ module core #(
   );
 
   regfile_128x64 u_head1 (
-    .clk        (eng_clk),
+    .clk        (engine_clk),
+    .scan_en    (scan_en),
     .ren        (head1_ren),
     .raddr      (head1_raddr),
     .rdata      (head1_rdata),
@@ -372,7 +435,8 @@ module core #(
 
   // Histograms
   regfile_128x64 u_hist0 (
-    .clk        (eng_clk),
+    .clk        (engine_clk),
+    .scan_en    (scan_en),
     .ren        (hist0_ren),
     .raddr      (hist0_raddr),
     .rdata      (hist0_rdata),
@@ -389,7 +453,8 @@ module core #(
   );
 
   regfile_128x64 u_hist1 (
-    .clk        (eng_clk),
+    .clk        (engine_clk),
+    .scan_en    (scan_en),
     .ren        (hist1_ren),
     .raddr      (hist1_raddr),
     .rdata      (hist1_rdata),
@@ -406,7 +471,8 @@ module core #(
   );
 
   regfile_128x64 u_hist2 (
-    .clk        (eng_clk),
+    .clk        (engine_clk),
+    .scan_en    (scan_en),
     .ren        (hist2_ren),
     .raddr      (hist2_raddr),
     .rdata      (hist2_rdata),
@@ -429,7 +495,8 @@ module core #(
   assign tile_wdata = scratch_active ? scratch_wdata : cost_wdata;
 
   sram_64x256 u_cost (
-    .clk        (eng_clk),
+    .clk        (engine_clk),
+    .scan_en    (scan_en),
     .ce         (tile_ce),
     .we         (tile_we),
     .addr       (tile_addr),
@@ -446,8 +513,12 @@ module core #(
   front_end #(
     .MULTIPLIER_CANDIDATES (MULTIPLIER_CANDIDATES)
   ) u_front_end (
-    .clk             (eng_clk),
+    .clk             (engine_clk),
+    .port_clk        (eng_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .reset_window    (reset_window),
+    .clock_request   (front_clock_request),
     .cfg_width       (cfg_width),
     .cfg_height      (cfg_height),
     .image_start     (image_start),
@@ -487,8 +558,11 @@ module core #(
 
   // Search
   search u_search (
-    .clk               (eng_clk),
+    .clk               (engine_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .reset_window      (reset_window),
+    .clock_request     (search_clock_request),
     .cfg_width         (cfg_width),
     .image_start       (image_start),
     .res_valid         (res_valid),
@@ -557,8 +631,12 @@ module core #(
 
   // Back end
   back_end u_back_end (
-    .clk             (eng_clk),
+    .clk             (engine_clk),
+    .port_clk        (eng_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .reset_window    (reset_window),
+    .clock_request   (back_clock_request),
     .cfg_width       (cfg_width),
     .image_start     (image_start),
     .drain           (drain),
@@ -613,7 +691,11 @@ module core #(
   // Sequencing and counters
   engine_control u_engine_control (
     .clk                  (eng_clk),
+    .engine_clk           (engine_clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .reset_window         (reset_window),
+    .clock_request        (control_clock_request),
     .start_toggle         (start_toggle),
     .bist_toggle          (bist_toggle),
     .snapshot_toggle      (snapshot_toggle),
@@ -657,8 +739,11 @@ module core #(
 
   // Memory BIST
   mbist u_mbist (
-    .clk           (eng_clk),
+    .clk           (engine_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .reset_window  (reset_window),
+    .clock_request (bist_clock_request),
     .start         (bist_start),
     .abort         (bist_abort),
     .busy          (bist_busy),

@@ -35,9 +35,7 @@ module match_engine #(
   input  logic [15:0]  ring_in_hdr,
   output logic [255:0] ring_out_data,
   output logic [15:0]  ring_out_hdr,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic         scan_en,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic         test_mode,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0]  scan_in,
@@ -52,6 +50,7 @@ module match_engine #(
   logic [13:0]  sw_scan_out;
 
   logic         engine_reset_n;
+  logic         engine_waking;
   logic         drain_request;
   logic         start_toggle;
   logic         bist_toggle;
@@ -80,6 +79,7 @@ module match_engine #(
   ) u_core (
     .eng_clk              (eng_clk),
     .eng_rst_n            (eng_rst_n),
+    .scan_en              (scan_en),
     .test_mode            (test_mode),
     .scan_out             (sw_scan_out),
     .pix_tdata            (pix_tdata),
@@ -92,6 +92,7 @@ module match_engine #(
     .tok_tready           (tok_tready),
     .tok_tlast            (sw_tok_tlast),
     .engine_reset_n       (engine_reset_n),
+    .engine_waking        (engine_waking),
     .drain_request        (drain_request),
     .start_toggle         (start_toggle),
     .bist_toggle          (bist_toggle),
@@ -121,6 +122,7 @@ module match_engine #(
     .fab_clk                 (fab_clk),
     .fab_rst_n               (fab_rst_n),
     .eng_rst_n               (eng_rst_n),
+    .scan_en                 (scan_en),
     .test_mode               (test_mode),
     .scan_out                (scan_out),
     .ahb_hsel                (ahb_hsel),
@@ -149,6 +151,7 @@ module match_engine #(
     .sw_tok_tlast            (sw_tok_tlast),
     .sw_scan_out             (sw_scan_out),
     .engine_reset_n          (engine_reset_n),
+    .engine_waking           (engine_waking),
     .drain_request           (drain_request),
     .start_toggle            (start_toggle),
     .bist_toggle             (bist_toggle),

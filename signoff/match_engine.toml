@@ -81,6 +81,12 @@ reason = "Request toggles and the drain level, each through its own sync_bit in 
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_aon.u_power_control.engine_waking"]
+to = ["u_core.u_waking_sync.stage1"]
+reason = "Power-up level from power_control, high while the engine reset is held after the rail is requested, through a sync_bit on eng_clk. It opens the engine's register clock gates for that reset."
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_core.u_engine_control.done_toggle", "u_core.u_engine_control.bist_done_toggle", "u_core.u_engine_control.snapshot_done_toggle", "u_core.u_engine_control.stream_error_toggle", "u_core.u_engine_control.engine_ready", "u_core.u_engine_control.engine_idle"]
 reason = "Event toggles and the ready and idle levels, each through its clamp and its own sync_bit on fab_clk. The clamp enable is a fab_clk register."
 
@@ -157,3 +163,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps flops for scan flops after the floorplan and stitches 16 chains after a first placement"
+
+# Power on the peak workload, release 1.1 with clock gating
+# 41.5 mW of it is the specified SRAM power that sign-off adds for the macros.
+[[goal]]
+figure = "power_mw"
+max = 100

@@ -4,6 +4,7 @@ module ahb_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Only HADDR[11:2], HTRANS[1] and the register bits of HWDATA are decoded
   // verilator lint_off UNUSEDSIGNAL
@@ -101,6 +102,16 @@ module ahb_regs #(
   logic        stream_error_next;
   logic        bist_fail_clear;
 
+  logic        width_write;
+  logic        height_write;
+  logic        start_write;
+  logic        bist_write;
+  logic        width_clk;
+  logic        height_clk;
+  logic        start_clk;
+  logic        bist_fail_clk;
+  logic        counter_clk;
+
   // Take the address phase
   assign address_phase = ahb_hsel && ahb_hready && ahb_htrans[1];
   assign size_bad      = (ahb_hsize != 3'b010);
@@ -126,17 +137,38 @@ module ahb_regs #(
   assign ahb_hresp     = error_first || error_second;
 
   // Write the size registers
-  always_ff @(posedge clk) begin
+  // Their gates, like every gate in this group, stay open while the fabric
+  // reset is held, because these flops power up with random values.
+  assign width_write  = data_valid && data_write && (data_addr == ADDR_IMAGE_WIDTH);
+  assign height_write = data_valid && data_write && (data_addr == ADDR_IMAGE_HEIGHT);
+
+  clock_gate u_width_gate (
+    .clk         (clk),
+    .enable      (width_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (width_clk)
+  );
+
+  clock_gate u_height_gate (
+    .clk         (clk),
+    .enable      (height_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (height_clk)
+  );
+
+  always_ff @(posedge width_clk) begin
     if (!rst_n) begin
-      image_width  <= '0;
+      image_width <= '0;
+    end else begin
+      image_width <= ahb_hwdata[10:0];
+    end
+  end
+
+  always_ff @(posedge height_clk) begin
+    if (!rst_n) begin
       image_height <= '0;
-    end else if (data_valid && data_write) begin
-      if (data_addr == ADDR_IMAGE_WIDTH) begin
-        image_width <= ahb_hwdata[10:0];
-      end
-      if (data_addr == ADDR_IMAGE_HEIGHT) begin
-        image_height <= ahb_hwdata[20:0];
-      end
+    end else begin
+      image_height <= ahb_hwdata[20:0];
     end
   end
 
@@ -262,20 +294,14 @@ module ahb_regs #(
   end
 
   // Toggle requests to the engine
-  // The size copy changes only with an accepted START and stays stable until
-  // the next one, so the engine can capture it when the toggle arrives.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_toggle    <= 1'b0;
       bist_toggle     <= 1'b0;
       snapshot_toggle <= 1'b0;
-      start_width     <= '0;
-      start_height    <= '0;
     end else begin
       if (start_accept) begin
         start_toggle <= !start_toggle;
-        start_width  <= image_width;
-        start_height <= image_height;
       end
       if (bist_accept) begin
         bist_toggle <= !bist_toggle;
@@ -286,8 +312,42 @@ module ahb_regs #(
     end
   end
 
+  // Copy the size for the engine
+  // The copy changes only with an accepted START and stays stable until the
+  // next one, so the engine can capture it when the toggle arrives. Acceptance
+  // depends on the size check, which is too deep for a gate enable, so the
+  // gate opens on every START write and the accept condition stays a mux.
+  assign start_write = control_write && ahb_hwdata[0];
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    if (!rst_n) begin
+      start_width  <= '0;
+      start_height <= '0;
+    end else if (start_accept) begin
+      start_width  <= image_width;
+      start_height <= image_height;
+    end
+  end
+
   // Keep the BIST result
-  always_ff @(posedge clk) begin
+  // The gate opens on every BIST_START write for the same reason.
+  assign bist_write = control_write && ahb_hwdata[1];
+
+  clock_gate u_bist_fail_gate (
+    .clk         (clk),
+    .enable      (bist_write || (bist_done_event && bist_busy) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bist_fail_clk)
+  );
+
+  always_ff @(posedge bist_fail_clk) begin
     if (!rst_n) begin
       bist_fail <= '0;
     end else if (bist_fail_clear) begin
@@ -313,15 +373,20 @@ module ahb_regs #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (address_phase || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
     if (!rst_n) begin
       counter_data <= '0;
-    end else if (address_phase) begin
-      if (snapshot_valid && engine_on && !ahb_hwrite) begin
-        counter_data <= counter_select;
-      end else begin
-        counter_data <= 32'd0;
-      end
+    end else if (snapshot_valid && engine_on && !ahb_hwrite) begin
+      counter_data <= counter_select;
+    end else begin
+      counter_data <= 32'd0;
     end
   end
 

@@ -5,6 +5,7 @@ module aon #(
   input  logic         fab_clk,
   input  logic         fab_rst_n,
   input  logic         eng_rst_n,
+  input  logic         scan_en,
   input  logic         test_mode,
   output logic [15:0]  scan_out,
 
@@ -39,6 +40,7 @@ module aon #(
   input  logic [13:0]  sw_scan_out,
 
   output logic         engine_reset_n,
+  output logic         engine_waking,
   output logic         drain_request,
   output logic         start_toggle,
   output logic         bist_toggle,
@@ -234,6 +236,7 @@ module aon #(
     .isolation_n    (isolation_n),
     .engine_held    (engine_held),
     .engine_reset_n (engine_reset_n),
+    .engine_waking  (engine_waking),
     .engine_up      (engine_up)
   );
 
@@ -295,6 +298,7 @@ module aon #(
   ) u_ahb_regs (
     .clk                 (fab_clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .ahb_hsel            (ahb_hsel),
     .ahb_haddr           (ahb_haddr),
     .ahb_htrans          (ahb_htrans),

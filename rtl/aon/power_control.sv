@@ -16,6 +16,7 @@ module power_control (
   output logic isolation_n,
   output logic engine_held,
   output logic engine_reset_n,
+  output logic engine_waking,
   output logic engine_up
 );
 
@@ -59,27 +60,32 @@ module power_control (
 
   // Sequence power-up and power-down
   // Each control output is its own flop, so the reset into the engine's reset
-  // synchronizer and the clamp enable never glitch.
+  // synchronizer and the clamp enable never glitch. engine_waking covers the
+  // power-up wait, so that the engine opens its register gates and takes its
+  // reset from a random power-up state.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= OFF;
       wait_count    <= '0;
       isolation     <= 1'b1;
       engine_held   <= 1'b1;
+      engine_waking <= 1'b0;
       drain_request <= 1'b0;
       pm_power_ack  <= 1'b0;
     end else begin
       case (state)
         OFF: begin
           if (request_seen) begin
-            state      <= UP_WAIT;
-            wait_count <= 4'd15;
+            state         <= UP_WAIT;
+            wait_count    <= 4'd15;
+            engine_waking <= 1'b1;
           end
         end
 
         UP_WAIT: begin
           if (!request_seen) begin
-            state <= OFF;
+            state         <= OFF;
+            engine_waking <= 1'b0;
           end else if (wait_count == 4'd0) begin
             state     <= UP_ISOLATION_OFF;
             isolation <= 1'b0;
@@ -89,6 +95,7 @@ module power_control (
         end
 
         UP_ISOLATION_OFF: begin
+          engine_waking <= 1'b0;
           if (!request_seen) begin
             state     <= DOWN_ISOLATE;
             isolation <= 1'b1;
@@ -146,7 +153,8 @@ module power_control (
         end
 
         default: begin
-          state <= OFF;
+          state         <= OFF;
+          engine_waking <= 1'b0;
         end
       endcase
     end

@@ -1,7 +1,10 @@
 // Back-end group
 module back_end (
   input  logic         clk,
+  input  logic         port_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         reset_window,
   input  logic [10:0]  cfg_width,
   input  logic         image_start,
   input  logic         drain,
@@ -24,6 +27,7 @@ module back_end (
   output logic [31:0]  token_count,
   output logic         port_idle,
   output logic         busy,
+  output logic         clock_request,
   output logic         hist0_ren,
   output logic [6:0]   hist0_raddr,
   input  logic [63:0]  hist0_rdata,
@@ -80,6 +84,8 @@ module back_end (
   logic [63:0] end_token;
   logic        end_last;
   logic        end_ready;
+  logic        finishing;
+  logic        builder_clk;
 
   logic        count0_ren;
   logic [6:0]  count0_raddr;
@@ -96,7 +102,10 @@ module back_end (
 
   token_emitter u_token_emitter (
     .clk                    (clk),
+    .port_clk               (port_clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
+    .reset_window           (reset_window),
     .cfg_width              (cfg_width),
     .image_start            (image_start),
     .drain                  (drain),
@@ -134,7 +143,9 @@ module back_end (
     .image_done             (image_done),
     .token_count            (token_count),
     .port_idle              (port_idle),
-    .busy                   (busy)
+    .busy                   (busy),
+    .finishing              (finishing),
+    .clock_request          (clock_request)
   );
 
   histogram u_histogram (
@@ -195,9 +206,19 @@ module back_end (
 
   assign build_start = positions_done && histograms_idle && !build_started;
 
+  // Gate the code builder outside the end of the image
+  clock_gate u_builder_gate (
+    .clk         (clk),
+    .enable      (finishing || scratch_active || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (builder_clk)
+  );
+
   code_builder u_code_builder (
-    .clk            (clk),
+    .clk            (builder_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .reset_window   (reset_window),
     .image_start    (image_start),
     .start          (build_start),
     .position_count (position_count),

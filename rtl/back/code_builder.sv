@@ -2,6 +2,8 @@
 module code_builder (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         reset_window,
   input  logic         image_start,
   input  logic         start,
   input  logic [20:0]  position_count,
@@ -194,11 +196,7 @@ module code_builder (
         addend <= {8'd0, alphabet_used};
       end else if (prepare_step == 4'd1) begin
         multiplier_bits <= alphabet_bias;
-        bias[prepare_alphabet] <= alphabet_bias;
-      end else if (prepare_step == 4'd10) begin
-        biased_total[prepare_alphabet] <= accumulator;
-        top_bit[prepare_alphabet] <= accumulator_top;
-      end else begin
+      end else if (prepare_step != 4'd10) begin
         if (multiplier_bits[0]) begin
           accumulator <= accumulator + {5'd0, addend};
         end
@@ -206,6 +204,42 @@ module code_builder (
         multiplier_bits <= multiplier_bits >> 1;
       end
     end
+  end
+
+  // Keep the results of each alphabet
+  for (genvar a = 0; a < 5; a++) begin : g_alphabet
+    logic        bias_clk;
+    logic        total_clk;
+    logic [7:0]  kept_bias;
+    logic [21:0] kept_total;
+    logic [4:0]  kept_top;
+
+    clock_gate u_bias_gate (
+      .clk         (clk),
+      .enable      ((state == PREPARE && prepare_step == 4'd1 && prepare_alphabet == 3'(a)) || reset_window),
+      .test_enable (scan_en),
+      .gated_clk   (bias_clk)
+    );
+
+    always_ff @(posedge bias_clk) begin
+      kept_bias <= alphabet_bias;
+    end
+
+    clock_gate u_total_gate (
+      .clk         (clk),
+      .enable      ((state == PREPARE && prepare_step == 4'd10 && prepare_alphabet == 3'(a)) || reset_window),
+      .test_enable (scan_en),
+      .gated_clk   (total_clk)
+    );
+
+    always_ff @(posedge total_clk) begin
+      kept_total <= accumulator;
+      kept_top <= accumulator_top;
+    end
+
+    assign bias[a] = kept_bias;
+    assign biased_total[a] = kept_total;
+    assign top_bit[a] = kept_top;
   end
 
   // Offset the two routes
@@ -237,6 +271,8 @@ module code_builder (
   ) u_route0 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .reset_window (reset_window),
     .start        (lane_start[1]),
     .bias         (route0_bias),
     .biased_total (route0_total),
@@ -257,6 +293,8 @@ module code_builder (
   ) u_route1 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .reset_window (reset_window),
     .start        (lane_start[0]),
     .bias         (route1_bias),
     .biased_total (route1_total),

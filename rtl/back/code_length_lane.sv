@@ -5,6 +5,8 @@ module code_length_lane #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        reset_window,
   input  logic        start,
   input  logic [7:0]  bias [3],
   input  logic [21:0] biased_total [3],
@@ -84,6 +86,8 @@ module code_length_lane #(
   logic [47:0] finished;
   logic [47:0] previous;
   logic [5:0]  payload_index;
+  logic        payload_clk;
+  logic        previous_clk;
 
   // List the blocks of each route
   // A block is one lane of one macro over a range of words. Route 0 reads
@@ -306,17 +310,30 @@ module code_length_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (shifted_valid) begin
-      if ((slot == 4'd11 || shifted_flush) && !payload_index[0]) begin
-        previous <= finished;
-      end
-      if (slot == 4'd11 || shifted_flush) begin
-        payload <= finished;
-      end else begin
-        payload <= shifted_in;
-      end
+  clock_gate u_payload_gate (
+    .clk         (clk),
+    .enable      (shifted_valid || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    if (slot == 4'd11 || shifted_flush) begin
+      payload <= finished;
+    end else begin
+      payload <= shifted_in;
     end
+  end
+
+  clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      ((shifted_valid && (slot == 4'd11 || shifted_flush) && !payload_index[0]) || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    previous <= finished;
   end
 
   // Write each odd payload beside the even one before it

@@ -1,7 +1,10 @@
 // Token emitter
 module token_emitter (
   input  logic        clk,
+  input  logic        port_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        reset_window,
   input  logic [10:0] cfg_width,
   input  logic        image_start,
   input  logic        drain,
@@ -39,7 +42,9 @@ module token_emitter (
   output logic        image_done,
   output logic [31:0] token_count,
   output logic        port_idle,
-  output logic        busy
+  output logic        busy,
+  output logic        finishing,
+  output logic        clock_request
 );
 
   localparam logic [1:0] ALONE = 2'd0;
@@ -73,6 +78,8 @@ module token_emitter (
   logic        sent_last;
   logic        sent_counted;
   logic        drain_held;
+  logic        sum_clk;
+  logic        count_clk;
 
   logic        s0_valid;
   logic [1:0]  s0_kind;
@@ -132,12 +139,42 @@ module token_emitter (
       multiple_step <= 4'd9;
     end else if (image_start) begin
       multiple_step <= 4'd1;
-      multiple_sum <= {3'd0, cfg_width};
     end else if (multiple_step <= 4'd8) begin
-      multiple[multiple_step] <= multiple_sum;
-      multiple_sum <= multiple_sum + {3'd0, cfg_width};
       multiple_step <= multiple_step + 4'd1;
     end
+  end
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (image_start || multiple_step <= 4'd8 || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (image_start) begin
+      multiple_sum <= {3'd0, cfg_width};
+    end else begin
+      multiple_sum <= multiple_sum + {3'd0, cfg_width};
+    end
+  end
+
+  for (genvar k = 1; k <= 8; k++) begin : g_multiple
+    logic        multiple_clk;
+    logic [13:0] value;
+
+    clock_gate u_multiple_gate (
+      .clk         (clk),
+      .enable      ((!image_start && multiple_step == 4'(k)) || reset_window),
+      .test_enable (scan_en),
+      .gated_clk   (multiple_clk)
+    );
+
+    always_ff @(posedge multiple_clk) begin
+      value <= multiple_sum;
+    end
+
+    assign multiple[k] = value;
   end
 
   assign multiples_ready = multiple_step == 4'd9;
@@ -399,8 +436,10 @@ module token_emitter (
     end
   end
 
+  // Run the token port on the free-running clock
+  // A transfer that the pins complete is then always registered.
   token_output u_token_output (
-    .clk        (clk),
+    .clk        (port_clk),
     .rst_n      (rst_n),
     .drain      (drain_held),
     .in_valid   (out_valid),
@@ -421,12 +460,23 @@ module token_emitter (
   always_ff @(posedge clk) begin
     if (!rst_n || image_start) begin
       sent_counted <= 1'b0;
-      token_count <= 32'd0;
     end else begin
       sent_counted <= sent;
-      if (sent_counted) begin
-        token_count <= token_count + 32'd1;
-      end
+    end
+  end
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (sent_counted || image_start || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n || image_start) begin
+      token_count <= 32'd0;
+    end else begin
+      token_count <= token_count + 32'd1;
     end
   end
 
@@ -445,5 +495,13 @@ module token_emitter (
   end
 
   assign port_idle = drain && drain_held && !tok_tvalid;
+
+  // Mark the end of the image, in which the code builder runs
+  assign finishing = state == FINISH;
+
+  // Ask for the engine clock while an image, a token or a drain change is in flight
+  // The token port runs on the free-running clock, and a token it holds can
+  // leave in any cycle, which sent_counted must then see.
+  assign clock_request = busy || image_done || tok_tvalid || sent_counted || drain != drain_held;
 
 endmodule

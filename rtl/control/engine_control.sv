@@ -1,7 +1,11 @@
 // Engine sequencing and counters
 module engine_control (
   input  logic        clk,
+  input  logic        engine_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        reset_window,
+  output logic        clock_request,
 
   input  logic        start_toggle,
   input  logic        bist_toggle,
@@ -53,6 +57,9 @@ module engine_control (
   logic start_seen;
   logic bist_seen;
   logic snapshot_seen;
+  logic start_change;
+  logic bist_change;
+  logic snapshot_change;
   logic start_event;
   logic bist_event;
   logic snapshot_event;
@@ -65,6 +72,10 @@ module engine_control (
   logic event_toggling;
   logic [31:0] match_cycles;
   logic [31:0] bist_cycles;
+  logic size_clk;
+  logic match_cycles_clk;
+  logic bist_cycles_clk;
+  logic snapshot_clk;
 
   // Synchronize requests from the always-on side
   // These synchronizers are never reset. During reset they keep following the
@@ -105,11 +116,25 @@ module engine_control (
     snapshot_seen <= snapshot_sync;
   end
 
-  assign start_event    = rst_n && (start_sync != start_seen);
-  assign bist_event     = rst_n && (bist_sync != bist_seen);
-  assign snapshot_event = rst_n && (snapshot_sync != snapshot_seen);
+  assign start_change    = start_sync != start_seen;
+  assign bist_change     = bist_sync != bist_seen;
+  assign snapshot_change = snapshot_sync != snapshot_seen;
+
+  assign start_event    = rst_n && start_change;
+  assign bist_event     = rst_n && bist_change;
+  assign snapshot_event = rst_n && snapshot_change;
+
+  // Request the engine clock
+  // The terms cover every cycle in which a register below on engine_clk can
+  // change. The raw toggle changes stand in for the events, so that the
+  // asynchronous assertion of rst_n never reaches a gate enable.
+  assign clock_request = start_change || bist_change || snapshot_change || drain
+                         || start_pending || bist_pending || image_start || bist_start || image_busy
+                         || bist_busy || bist_done || stream_error || match_pass;
 
   // Report out of reset
+  // Ready stays on the free-running clock, because nothing requests the engine
+  // clock when the reset releases.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_ready <= 1'b0;
@@ -121,11 +146,18 @@ module engine_control (
   // Capture the image size
   // The always-on side holds its copy of the size from START until the next
   // accepted START, so the bus is stable when the toggle arrives here.
-  always_ff @(posedge clk) begin
+  clock_gate u_size_gate (
+    .clk         (engine_clk),
+    .enable      (start_change || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (size_clk)
+  );
+
+  always_ff @(posedge size_clk) begin
     if (!rst_n) begin
       cfg_width  <= '0;
       cfg_height <= '0;
-    end else if (start_event) begin
+    end else begin
       cfg_width  <= start_width;
       cfg_height <= start_height;
     end
@@ -136,7 +168,7 @@ module engine_control (
   assign launch_image = start_pending && !units_busy && !drain;
   assign launch_bist  = bist_pending && !units_busy && !drain;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       start_pending <= 1'b0;
       bist_pending  <= 1'b0;
@@ -175,7 +207,7 @@ module engine_control (
   // Stop BIST on a power-down request
   assign bist_abort = drain;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       bist_done_toggle <= 1'b0;
     end else if (bist_done) begin
@@ -184,7 +216,7 @@ module engine_control (
   end
 
   // Report stream errors
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       stream_error_toggle <= 1'b0;
     end else if (stream_error) begin
@@ -193,22 +225,36 @@ module engine_control (
   end
 
   // Count match-pass and BIST cycles
-  always_ff @(posedge clk) begin
+  clock_gate u_match_cycles_gate (
+    .clk         (engine_clk),
+    .enable      (image_start || match_pass || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (match_cycles_clk)
+  );
+
+  always_ff @(posedge match_cycles_clk) begin
     if (!rst_n) begin
       match_cycles <= '0;
     end else if (image_start) begin
       match_cycles <= '0;
-    end else if (match_pass) begin
+    end else begin
       match_cycles <= match_cycles + 32'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_bist_cycles_gate (
+    .clk         (engine_clk),
+    .enable      (bist_start || bist_busy || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (bist_cycles_clk)
+  );
+
+  always_ff @(posedge bist_cycles_clk) begin
     if (!rst_n) begin
       bist_cycles <= '0;
     end else if (bist_start) begin
       bist_cycles <= 32'd1;
-    end else if (bist_busy) begin
+    end else begin
       bist_cycles <= bist_cycles + 32'd1;
     end
   end
@@ -216,7 +262,14 @@ module engine_control (
   // Copy the counters on request
   // The copies form a quasi-static bus to the always-on side, which reads them
   // only after the done toggle. Reset values are 0, the clamp value.
-  always_ff @(posedge clk) begin
+  clock_gate u_snapshot_gate (
+    .clk         (engine_clk),
+    .enable      (snapshot_change || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
     if (!rst_n) begin
       snap_search_max      <= '0;
       snap_searched        <= '0;
@@ -226,7 +279,7 @@ module engine_control (
       snap_match_cycles    <= '0;
       snap_bist_cycles     <= '0;
       snapshot_done_toggle <= 1'b0;
-    end else if (snapshot_event) begin
+    end else begin
       snap_search_max      <= search_max_cycles;
       snap_searched        <= searched_count;
       snap_window_reads    <= window_reads;

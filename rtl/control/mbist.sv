@@ -2,6 +2,9 @@
 module mbist (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                reset_window,
+  output logic                clock_request,
   input  logic                start,
   input  logic                abort,
   output logic                busy,
@@ -73,6 +76,7 @@ module mbist (
   logic                           finish;
   logic                           finish_delay;
   logic                           finish_compare;
+  logic                           controller_clk;
 
   // Decode the current operation
   always_comb begin
@@ -106,8 +110,22 @@ module mbist (
   assign within_128   = !address[7];
   assign within_64    = !address[7] && !address[6];
 
+  // Clock the controller only during a run
+  // Every stage that can still change keeps the request up until the run has
+  // drained. The fail bits stay on the engine clock, because the always-on
+  // side reads them. The issue, compare and miss data of an aborted run are
+  // left as they were, and a new run reloads them before they are used.
+  assign clock_request = busy || done || issue_valid || compare_valid || check_valid;
+
+  clock_gate u_controller_gate (
+    .clk         (clk),
+    .enable      (clock_request || start || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (controller_clk)
+  );
+
   // Step through elements and backgrounds
-  always_ff @(posedge clk) begin
+  always_ff @(posedge controller_clk) begin
     if (!rst_n) begin
       running      <= 1'b0;
       checkerboard <= 1'b0;
@@ -159,7 +177,7 @@ module mbist (
   end
 
   // Register the macro controls
-  always_ff @(posedge clk) begin
+  always_ff @(posedge controller_clk) begin
     if (!rst_n) begin
       issue_valid      <= 1'b0;
       issue_write      <= 1'b0;
@@ -189,7 +207,7 @@ module mbist (
   assign rf_wdata      = {32{issue_pattern}};
 
   // Hold the expected data for the compare
-  always_ff @(posedge clk) begin
+  always_ff @(posedge controller_clk) begin
     if (!rst_n) begin
       compare_valid      <= 1'b0;
       compare_active_128 <= 1'b0;
@@ -206,7 +224,7 @@ module mbist (
   // Compare read data in groups of 16 bits
   // The read data goes through one XOR and a 16-input OR before a flop, to
   // keep the path from the macro output short.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge controller_clk) begin
     for (int m = 0; m < 8; m++) begin
       for (int g = 0; g < SRAM256_GROUPS; g++) begin
         sram256_miss[m][g] <= |(sram256_rdata[m][g*16 +: 16] ^ {8{compare_pattern}});
@@ -222,7 +240,7 @@ module mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge controller_clk) begin
     if (!rst_n) begin
       check_valid      <= 1'b0;
       check_active_128 <= 1'b0;
@@ -258,7 +276,7 @@ module mbist (
   end
 
   // Finish after the last compare
-  always_ff @(posedge clk) begin
+  always_ff @(posedge controller_clk) begin
     if (!rst_n) begin
       finish_delay   <= 1'b0;
       finish_compare <= 1'b0;

@@ -4,7 +4,10 @@ module cross_color_search #(
   localparam int CANDIDATES = 3 * MULTIPLIER_CANDIDATES
 ) (
   input  logic                    clk,
+  input  logic                    analysis_clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    reset_window,
   input  logic                    analysis_start,
 
   input  logic [23:0]             centres_s4,
@@ -30,6 +33,7 @@ module cross_color_search #(
   logic [3:0] single [0:1];
   logic [3:0] double [0:1];
   logic [6:0] correction_s6 [0:1];
+  logic       segment_clk;
 
   // Keep the red and blue targets for the second multiply stage
   always_ff @(posedge clk) begin
@@ -38,7 +42,7 @@ module cross_color_search #(
   end
 
   // Restart the sums after each segment
-  always_ff @(posedge clk) begin
+  always_ff @(posedge analysis_clk) begin
     if (!rst_n) begin
       restart <= 1'b1;
     end else if (analysis_start) begin
@@ -72,7 +76,17 @@ module cross_color_search #(
     end
   end
 
+  // Gate the segment sums on their accumulation
+  clock_gate u_segment_gate (
+    .clk         (analysis_clk),
+    .enable      (accumulate_s8 || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (segment_clk)
+  );
+
   // Build candidate k of coefficient c (0 green to red, 1 green to blue, 2 red to blue)
+  // Candidate 0 also serves the match pass, so only the other candidates run
+  // on the analysis clock.
   generate
     for (genvar c = 0; c < 3; c++) begin : g_coefficient
       for (genvar k = 0; k < MULTIPLIER_CANDIDATES; k++) begin : g_candidate
@@ -87,11 +101,18 @@ module cross_color_search #(
         logic [3:0]         length;
         logic [3:0]         length_s8;
         logic [8:0]         segment_sum;
+        logic               stage_clk;
+
+        if (k == 0) begin : g_shared
+          assign stage_clk = clk;
+        end else begin : g_analysis
+          assign stage_clk = analysis_clk;
+        end
 
         // Clamp the centre plus offset to int8
         assign shifted = 9'(signed'(centres_s4[(2-c)*8 +: 8])) + 9'(OFFSET[k]);
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk) begin
           if (shifted < -9'sd128) begin
             multiplier_s5 <= -8'sd128;
           end else if (shifted > 9'sd127) begin
@@ -120,7 +141,7 @@ module cross_color_search #(
           assign row[j] = multiple ^ {9{negative[OPERAND][j]}};
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk) begin
           low_s6  <= 12'(signed'(row[0])) + {row[1][8], row[1], 2'b00};
           high_s6 <= row[2] + {row[3][6:0], 2'b00};
         end
@@ -132,7 +153,7 @@ module cross_color_search #(
         assign sum    = 13'(signed'(low_s6)) + {high_s6, 4'd0} + {6'd0, correction_s6[c == 2 ? 1 : 0]}
                         + {~target, 5'd0};
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk) begin
           difference_s7 <= 8'(~sum >> 5);
         end
 
@@ -141,15 +162,13 @@ module cross_color_search #(
           .length (length)
         );
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge analysis_clk) begin
           length_s8 <= length;
         end
 
         // Sum the lengths over the row segment
-        always_ff @(posedge clk) begin
-          if (accumulate_s8) begin
-            segment_sum <= (restart ? 9'd0 : segment_sum) + {5'd0, length_s8};
-          end
+        always_ff @(posedge segment_clk) begin
+          segment_sum <= (restart ? 9'd0 : segment_sum) + {5'd0, length_s8};
         end
 
         assign candidate_sums[9*(c*MULTIPLIER_CANDIDATES + k) +: 9] = segment_sum;

@@ -3,7 +3,10 @@ module front_end #(
   parameter int MULTIPLIER_CANDIDATES = 4
 ) (
   input  logic         clk,
+  input  logic         port_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         reset_window,
   input  logic [10:0]  cfg_width,
   input  logic [20:0]  cfg_height,
   input  logic         image_start,
@@ -28,6 +31,7 @@ module front_end #(
 
   output logic         match_pass,
   output logic         busy,
+  output logic         clock_request,
 
   output logic         rowbuf0_ce,
   output logic         rowbuf0_we,
@@ -76,6 +80,11 @@ module front_end #(
   logic                     analysis_start;
   logic                     select_start;
   logic                     image_active;
+  logic                     analysis_pass;
+  logic                     pipeline_busy;
+  logic                     config_clk;
+  logic                     predictor_clk;
+  logic                     analysis_clk;
 
   logic                     issue;
   logic [31:0]              issue_green;
@@ -114,17 +123,26 @@ module front_end #(
   logic [13*FIELDS-1:0]     costs;
 
   // Image constants
-  always_ff @(posedge clk) begin
-    if (image_start) begin
-      width_one  <= cfg_width == 11'd1;
-      tile_count <= 6'((cfg_width + 11'd31) >> 5);
-      tile_last  <= 5'((cfg_width - 11'd1) >> 5);
-    end
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (image_start || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    width_one  <= cfg_width == 11'd1;
+    tile_count <= 6'((cfg_width + 11'd31) >> 5);
+    tile_last  <= 5'((cfg_width - 11'd1) >> 5);
   end
 
   pixel_input u_pixel_input (
     .clk                   (clk),
+    .port_clk              (port_clk),
+    .config_clk            (config_clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
+    .reset_window          (reset_window),
     .cfg_width             (cfg_width),
     .cfg_height            (cfg_height),
     .image_start           (image_start),
@@ -142,6 +160,7 @@ module front_end #(
     .analysis_start        (analysis_start),
     .select_start          (select_start),
     .image_active          (image_active),
+    .analysis_pass         (analysis_pass),
     .issue                 (issue),
     .issue_green           (issue_green),
     .issue_x               (issue_x),
@@ -174,9 +193,11 @@ module front_end #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_stage <= '0;
+      valid_stage   <= '0;
+      pipeline_busy <= 1'b0;
     end else begin
-      valid_stage <= {valid_stage[STAGES-1:1], issue};
+      valid_stage   <= {valid_stage[STAGES-1:1], issue};
+      pipeline_busy <= issue || valid_stage[STAGES-1:1] != '0;
     end
   end
 
@@ -189,6 +210,8 @@ module front_end #(
 
   row_buffer u_row_buffer (
     .clk                   (clk),
+    .scan_en               (scan_en),
+    .reset_window          (reset_window),
     .width_one             (width_one),
     .issue                 (issue),
     .issue_green           (issue_green),
@@ -217,8 +240,17 @@ module front_end #(
     .rowbuf1_rdata         (rowbuf1_rdata)
   );
 
+  // Gate the predictors while no pixel is in their two stages
+  // Every predictor also serves the match pass, through the mode of the tile.
+  clock_gate u_predictor_gate (
+    .clk         (clk),
+    .enable      (valid_stage[2] || valid_stage[3] || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (predictor_clk)
+  );
+
   predictor_bank u_predictor_bank (
-    .clk                (clk),
+    .clk                (predictor_clk),
     .width_one          (width_one),
     .pixel_s2           (pixel_s2),
     .left_s2            (left_s2),
@@ -234,11 +266,23 @@ module front_end #(
     .predictions_s4     (predictions_s4)
   );
 
+  // Gate the analysis datapath outside the analysis pass
+  // The pass runs from its start through the flush and the tile selection,
+  // which covers the tail of its pixels and the readback of the costs.
+  clock_gate u_analysis_gate (
+    .clk         (clk),
+    .enable      (analysis_pass || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (analysis_clk)
+  );
+
   tile_analysis #(
     .MULTIPLIER_CANDIDATES (MULTIPLIER_CANDIDATES)
   ) u_tile_analysis (
-    .clk                 (clk),
+    .clk                 (analysis_clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .reset_window        (reset_window),
     .tile_count          (tile_count),
     .pixel_s4            (pixel_s4),
     .predictions_s4      (predictions_s4),
@@ -268,7 +312,10 @@ module front_end #(
     .MULTIPLIER_CANDIDATES (MULTIPLIER_CANDIDATES)
   ) u_cross_color_search (
     .clk                (clk),
+    .analysis_clk       (analysis_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .reset_window       (reset_window),
     .analysis_start     (analysis_start),
     .centres_s4         (parameters_s4[23:0]),
     .residual_s5        (residual_s5[23:0]),
@@ -284,7 +331,10 @@ module front_end #(
     .MULTIPLIER_CANDIDATES (MULTIPLIER_CANDIDATES)
   ) u_tile_select (
     .clk              (clk),
+    .analysis_clk     (analysis_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .reset_window     (reset_window),
     .tile_count       (tile_count),
     .stripe           (issue_stripe),
     .select_start     (select_start),
@@ -304,6 +354,8 @@ module front_end #(
   transform u_transform (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .reset_window       (reset_window),
     .residuals_s4       (residuals_s4),
     .mode_s4            (parameters_s4[27:24]),
     .match_s4           (tag_stage[4][MATCH]),
@@ -326,5 +378,8 @@ module front_end #(
   );
 
   assign busy = image_active || residual_pending;
+
+  // Ask for the engine clock while an image, a residual, a pixel or a beat is in flight
+  assign clock_request = busy || pipeline_busy || pix_tready || stream_error;
 
 endmodule

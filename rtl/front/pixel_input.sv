@@ -1,7 +1,11 @@
 // Pixel stream input and pass sequencing
 module pixel_input (
   input  logic         clk,
+  input  logic         port_clk,
+  input  logic         config_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         reset_window,
   input  logic [10:0]  cfg_width,
   input  logic [20:0]  cfg_height,
   input  logic         image_start,
@@ -21,6 +25,7 @@ module pixel_input (
   output logic         analysis_start,
   output logic         select_start,
   output logic         image_active,
+  output logic         analysis_pass,
 
   output logic         issue,
   output logic [31:0]  issue_green,
@@ -68,6 +73,8 @@ module pixel_input (
 
   logic [127:0] green_beat;
   logic [127:0] slot_data [0:1];
+  logic         setup_clk;
+  logic         final_clk;
   logic         write_slot;
   logic         read_slot;
   logic [1:0]   slot_count;
@@ -92,14 +99,12 @@ module pixel_input (
   assign height_less_one = cfg_height - 21'd1;
 
   // Capture image constants
-  always_ff @(posedge clk) begin
-    if (image_start) begin
-      width_less_one      <= cfg_width - 11'd1;
-      width_less_two      <= cfg_width - 11'd2;
-      stripe_before_final <= height_less_one[20:5] - 16'd1;
-      final_row           <= height_less_one[4:0];
-      full_last_beat      <= 13'({cfg_width, 3'b000} - 14'd1);
-    end
+  always_ff @(posedge config_clk) begin
+    width_less_one      <= cfg_width - 11'd1;
+    width_less_two      <= cfg_width - 11'd2;
+    stripe_before_final <= height_less_one[20:5] - 16'd1;
+    final_row           <= height_less_one[4:0];
+    full_last_beat      <= 13'({cfg_width, 3'b000} - 14'd1);
   end
 
   // Multiply the width by the rows of the last stripe
@@ -113,12 +118,19 @@ module pixel_input (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      (image_start || setup_step < 3'd6 || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
     if (image_start) begin
       final_pixels  <= '0;
       width_shifted <= {5'd0, cfg_width};
       rows_left     <= {1'b0, height_less_one[4:0]} + 6'd1;
-    end else if (setup_step < 3'd6) begin
+    end else begin
       if (rows_left[0]) begin
         final_pixels <= final_pixels + width_shifted;
       end
@@ -127,10 +139,15 @@ module pixel_input (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (setup_step == 3'd6) begin
-      final_last_beat <= 13'((final_pixels - 16'd1) >> 2);
-    end
+  clock_gate u_final_gate (
+    .clk         (clk),
+    .enable      (setup_step == 3'd6 || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (final_clk)
+  );
+
+  always_ff @(posedge final_clk) begin
+    final_last_beat <= 13'((final_pixels - 16'd1) >> 2);
   end
 
   // Count down the beats of each pass
@@ -197,12 +214,25 @@ module pixel_input (
   end
 
   // Hold beats in two slots
-  // The free slot samples the bus on every cycle, so pix_tvalid steers only
-  // the slot pointers and not the enables of 128 registers.
-  always_ff @(posedge clk) begin
-    if (slot_count != 2'd2) begin
-      slot_data[write_slot] <= green_beat;
+  // The free slot samples the bus on every cycle that pix_tready is high, so
+  // pix_tvalid steers only the slot pointers and no clock enable. A sample
+  // taken without a transfer is never read.
+  for (genvar k = 0; k < 2; k++) begin : g_slot
+    logic         slot_clk;
+    logic [127:0] beat;
+
+    clock_gate u_slot_gate (
+      .clk         (port_clk),
+      .enable      ((pix_tready && write_slot == 1'(k)) || reset_window),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      beat <= green_beat;
     end
+
+    assign slot_data[k] = beat;
   end
 
   assign slot_pop        = issue && (lane == 2'd3 || pass_last);
@@ -215,20 +245,30 @@ module pixel_input (
   assign analysis_hold_next = (analysis_hold || (beat_in && beat_last && accept_match))
                               && !(issue && pass_last && phase == MATCH);
 
-  // Register the ready output from the slot count after this cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_slot    <= 1'b0;
-      read_slot     <= 1'b0;
-      slot_count    <= '0;
       analysis_hold <= 1'b0;
-      pix_tready    <= 1'b0;
     end else if (image_start) begin
-      write_slot    <= 1'b0;
-      read_slot     <= 1'b0;
-      slot_count    <= '0;
       analysis_hold <= 1'b0;
-      pix_tready    <= 1'b0;
+    end else begin
+      analysis_hold <= analysis_hold_next;
+    end
+  end
+
+  // Register the ready output from the slot count after this cycle
+  // The skid buffer runs on the free-running port clock, so that a transfer
+  // that the pins complete is always taken.
+  always_ff @(posedge port_clk) begin
+    if (!rst_n) begin
+      write_slot <= 1'b0;
+      read_slot  <= 1'b0;
+      slot_count <= '0;
+      pix_tready <= 1'b0;
+    end else if (image_start) begin
+      write_slot <= 1'b0;
+      read_slot  <= 1'b0;
+      slot_count <= '0;
+      pix_tready <= 1'b0;
     end else begin
       if (beat_in) begin
         write_slot <= !write_slot;
@@ -236,10 +276,9 @@ module pixel_input (
       if (slot_pop) begin
         read_slot <= !read_slot;
       end
-      slot_count    <= slot_count_next;
-      analysis_hold <= analysis_hold_next;
-      pix_tready    <= accept_active && !(beat_in && beat_image_last) && setup_step == 3'd7 && !drain
-                       && slot_count_next != 2'd2 && !analysis_hold_next;
+      slot_count <= slot_count_next;
+      pix_tready <= accept_active && !(beat_in && beat_image_last) && setup_step == 3'd7 && !drain
+                    && slot_count_next != 2'd2 && !analysis_hold_next;
     end
   end
 
@@ -267,6 +306,7 @@ module pixel_input (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase          <= IDLE;
+      analysis_pass  <= 1'b0;
       column         <= '0;
       row            <= '0;
       stripe         <= '0;
@@ -277,6 +317,7 @@ module pixel_input (
       select_start   <= 1'b0;
     end else if (image_start) begin
       phase          <= ANALYSIS;
+      analysis_pass  <= 1'b1;
       column         <= '0;
       row            <= '0;
       stripe         <= '0;
@@ -315,7 +356,8 @@ module pixel_input (
         end
         SELECT: begin
           if (select_done) begin
-            phase <= MATCH;
+            phase         <= MATCH;
+            analysis_pass <= 1'b0;
           end
         end
         MATCH: begin
@@ -324,6 +366,7 @@ module pixel_input (
               phase <= IDLE;
             end else begin
               phase          <= ANALYSIS;
+              analysis_pass  <= 1'b1;
               stripe         <= stripe + 16'd1;
               stripe_final   <= stripe == stripe_before_final;
               analysis_start <= 1'b1;

@@ -1,6 +1,8 @@
 // Row buffers and neighbour window
 module row_buffer (
   input  logic         clk,
+  input  logic         scan_en,
+  input  logic         reset_window,
   input  logic         width_one,
 
   input  logic         issue,
@@ -48,6 +50,10 @@ module row_buffer (
   logic [1:0]   next_lane;
   logic         fresh;
   logic [31:0]  above_right_next;
+  logic         issue_clk;
+  logic         window_clk;
+  logic         held_clk;
+  logic         first_clk;
 
   // Assemble the current row four pixels a word
   assign lane       = issue_x[1:0];
@@ -60,12 +66,22 @@ module row_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      if (issue && lane == 2'(i)) begin
-        assembly[i] <= issue_green;
-      end
+  for (genvar i = 0; i < 3; i++) begin : g_assembly
+    logic        lane_clk;
+    logic [31:0] pixel;
+
+    clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      ((issue && lane == 2'(i)) || reset_window),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      pixel <= issue_green;
     end
+
+    assign assembly[i] = pixel;
   end
 
   // Read the row above ahead of use
@@ -97,9 +113,18 @@ module row_buffer (
     if (read_word) begin
       read_select <= read_macro;
     end
-    if (issue) begin
-      pixel_s1 <= issue_green;
-    end
+  end
+
+  // Take the issued pixel
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    pixel_s1 <= issue_green;
   end
 
   // Shift the window of the row above
@@ -116,22 +141,46 @@ module row_buffer (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_s1) begin
-      if (fresh) begin
-        held[1] <= read_data[63:32];
-        held[2] <= read_data[95:64];
-        held[3] <= read_data[127:96];
-      end
-      above_right_s2 <= above_right_next;
-      above_s2       <= column_zero_s1 ? read_data[31:0] : above_right_s2;
-      above_left_s2  <= above_s2;
-      left_s2        <= pixel_s2;
-      pixel_s2       <= pixel_s1;
-      if (column_zero_s1) begin
-        row_first_s2 <= pixel_s1;
-      end
-    end
+  // Step the neighbours with each valid pixel
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (valid_s1 || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    above_right_s2 <= above_right_next;
+    above_s2       <= column_zero_s1 ? read_data[31:0] : above_right_s2;
+    above_left_s2  <= above_s2;
+    left_s2        <= pixel_s2;
+    pixel_s2       <= pixel_s1;
+  end
+
+  // Keep the rest of a fresh word
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      ((valid_s1 && fresh) || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held[1] <= read_data[63:32];
+    held[2] <= read_data[95:64];
+    held[3] <= read_data[127:96];
+  end
+
+  // Keep the first pixel of the row
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      ((valid_s1 && column_zero_s1) || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    row_first_s2 <= pixel_s1;
   end
 
 endmodule

@@ -5,6 +5,8 @@ module tile_analysis #(
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
+  input  logic                              reset_window,
   input  logic [5:0]                        tile_count,
 
   input  logic [31:0]                       pixel_s4,
@@ -64,6 +66,11 @@ module tile_analysis #(
   logic [4:0]  tile_before_last;
   logic [255:0] word0;
   logic [255:0] word1;
+  logic        segment_clk;
+  logic [2:0]  total_enable;
+  logic [2:0]  total_clk;
+  logic [1:0]  last_enable;
+  logic [1:0]  last_clk;
 
   function automatic logic [12:0] saturate(input logic [12:0] sum, input logic [8:0] addend);
     logic [13:0] wide;
@@ -110,11 +117,16 @@ module tile_analysis #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accumulate_s6) begin
-      for (int m = 0; m < 14; m++) begin
-        segment_sum[m] <= (restart ? 9'd0 : segment_sum[m]) + {5'd0, cost_s6[m]};
-      end
+  clock_gate u_segment_gate (
+    .clk         (clk),
+    .enable      (accumulate_s6 || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk) begin
+    for (int m = 0; m < 14; m++) begin
+      segment_sum[m] <= (restart ? 9'd0 : segment_sum[m]) + {5'd0, cost_s6[m]};
     end
   end
 
@@ -216,45 +228,77 @@ module tile_analysis #(
     end
   end
 
+  // Gate the totals by group of fields
+  // Group 0 holds the predictor costs, group 1 the candidate costs of the
+  // first word and group 2 those of the second word.
+  assign total_enable[0] = state == CLEAR || capture0 || (predictor_add && !predictor_last_tile);
+  assign total_enable[1] = state == CLEAR || capture0 || (candidate_add && !candidate_last_tile);
+  assign total_enable[2] = state == CLEAR || capture1 || (candidate_add && !candidate_last_tile);
+  assign last_enable[0]  = analysis_start || (predictor_add && predictor_last_tile);
+  assign last_enable[1]  = analysis_start || (candidate_add && candidate_last_tile);
+
+  for (genvar g = 0; g < 3; g++) begin : g_total_gate
+    if (g < 2 || FIELDS > 19) begin : g_used
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (total_enable[g] || reset_window),
+        .test_enable (scan_en),
+        .gated_clk   (total_clk[g])
+      );
+    end else begin : g_unused
+      assign total_clk[g] = 1'b0;
+    end
+  end
+
+  for (genvar g = 0; g < 2; g++) begin : g_last_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (last_enable[g] || reset_window),
+      .test_enable (scan_en),
+      .gated_clk   (last_clk[g])
+    );
+  end
+
   // Load, add and clear the tile totals
   // Each bank has its own adders. A shared adder would put the bank flag,
   // which fans out to every field, in front of the carry chains.
   generate
     for (genvar i = 0; i < FIELDS; i++) begin : g_field
+      localparam int GROUP = i < 14 ? 0 : (i < 19 ? 1 : 2);
+
       logic        load;
-      logic        add;
-      logic        last_tile;
       logic [8:0]  addend;
+      logic [12:0] field_total;
+      logic [12:0] field_last_total;
 
       if (i < 14) begin : g_predictor
-        assign add       = predictor_add;
-        assign last_tile = predictor_last_tile;
-        assign addend    = segment_sum[i];
+        assign addend = segment_sum[i];
       end else begin : g_candidate
-        assign add       = candidate_add;
-        assign last_tile = candidate_last_tile;
-        assign addend    = candidate_sums[9*(i - 14) +: 9];
+        assign addend = candidate_sums[9*(i - 14) +: 9];
       end
 
       assign load = i < 19 ? capture0 : capture1;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge total_clk[GROUP]) begin
         if (state == CLEAR) begin
-          total[i] <= '0;
+          field_total <= '0;
         end else if (load) begin
-          total[i] <= cost_rdata[13*(i % 19) +: 13];
-        end else if (add && !last_tile) begin
-          total[i] <= saturate(total[i], addend);
+          field_total <= cost_rdata[13*(i % 19) +: 13];
+        end else begin
+          field_total <= saturate(field_total, addend);
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge last_clk[GROUP == 0 ? 0 : 1]) begin
         if (analysis_start) begin
-          last_total[i] <= '0;
-        end else if (add && last_tile) begin
-          last_total[i] <= saturate(last_total[i], addend);
+          field_last_total <= '0;
+        end else begin
+          field_last_total <= saturate(field_last_total, addend);
         end
       end
+
+      assign total[i]      = field_total;
+      assign last_total[i] = field_last_total;
 
       assign costs[13*i +: 13] = total[i];
     end

@@ -4,7 +4,10 @@ module tile_select #(
   localparam int FIELDS = 14 + 3 * MULTIPLIER_CANDIDATES
 ) (
   input  logic                 clk,
+  input  logic                 analysis_clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 reset_window,
   input  logic [5:0]           tile_count,
   input  logic [15:0]          stripe,
 
@@ -49,6 +52,8 @@ module tile_select #(
   logic [12:0] step_cost [0:3];
   logic        step_valid [0:3];
   logic signed [8:0] shifted [0:2];
+  logic        centres_clk;
+  logic        chosen_clk;
 
   // Read the parameter file for the pixel pipeline or the scan
   assign read_data = parameter_file[state == IDLE ? tile_s3 : tile];
@@ -57,10 +62,23 @@ module tile_select #(
     parameters_s4 <= zero_centres_s3 ? {read_data[27:24], 24'd0} : read_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (state == OFFER) begin
-      parameter_file[tile] <= chosen;
+  // Write the chosen parameters of a tile into its entry
+  for (genvar k = 0; k < 32; k++) begin : g_entry
+    logic        entry_clk;
+    logic [27:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk         (analysis_clk),
+      .enable      ((state == OFFER && tile == 5'(k)) || reset_window),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= chosen;
     end
+
+    assign parameter_file[k] = entry;
   end
 
   // Pick the costs of this scan step
@@ -86,7 +104,7 @@ module tile_select #(
   end
 
   // Step through the tiles
-  always_ff @(posedge clk) begin
+  always_ff @(posedge analysis_clk) begin
     if (!rst_n) begin
       state            <= IDLE;
       tile             <= '0;
@@ -145,14 +163,19 @@ module tile_select #(
   assign readback_tile = tile;
 
   // Keep the previous stripe's multipliers of this tile as centres
-  always_ff @(posedge clk) begin
-    if (state == FETCH) begin
-      centres <= first_stripe ? 24'd0 : read_data[23:0];
-    end
+  clock_gate u_centres_gate (
+    .clk         (analysis_clk),
+    .enable      (state == FETCH || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (centres_clk)
+  );
+
+  always_ff @(posedge centres_clk) begin
+    centres <= first_stripe ? 24'd0 : read_data[23:0];
   end
 
   // Keep the least cost of each row, the lower index on a tie
-  always_ff @(posedge clk) begin
+  always_ff @(posedge analysis_clk) begin
     if (state == SCAN) begin
       for (int r = 0; r < 4; r++) begin
         if (step_valid[r] && (step == 4'd0 || step_cost[r] < best_cost[r])) begin
@@ -170,17 +193,22 @@ module tile_select #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == FINISH) begin
-      chosen[27:24] <= best_index[0];
-      for (int c = 0; c < 3; c++) begin
-        if (shifted[c] < -9'sd128) begin
-          chosen[(2-c)*8 +: 8] <= 8'h80;
-        end else if (shifted[c] > 9'sd127) begin
-          chosen[(2-c)*8 +: 8] <= 8'h7f;
-        end else begin
-          chosen[(2-c)*8 +: 8] <= shifted[c][7:0];
-        end
+  clock_gate u_chosen_gate (
+    .clk         (analysis_clk),
+    .enable      (state == FINISH || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (chosen_clk)
+  );
+
+  always_ff @(posedge chosen_clk) begin
+    chosen[27:24] <= best_index[0];
+    for (int c = 0; c < 3; c++) begin
+      if (shifted[c] < -9'sd128) begin
+        chosen[(2-c)*8 +: 8] <= 8'h80;
+      end else if (shifted[c] > 9'sd127) begin
+        chosen[(2-c)*8 +: 8] <= 8'h7f;
+      end else begin
+        chosen[(2-c)*8 +: 8] <= shifted[c][7:0];
       end
     end
   end

@@ -2,6 +2,8 @@
 module transform (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         reset_window,
 
   input  logic [447:0] residuals_s4,
   input  logic [3:0]   mode_s4,
@@ -67,10 +69,22 @@ module transform (
   assign push = valid_s7 && match_s7;
   assign pop  = res_valid && res_ready;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[write_index] <= {last_image_s7, last_stripe_s7, kept_s7[23:16], red_s7, kept_s7[15:8], blue_s7};
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic        entry_clk;
+    logic [33:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((push && write_index == 4'(k)) || reset_window),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {last_image_s7, last_stripe_s7, kept_s7[23:16], red_s7, kept_s7[15:8], blue_s7};
     end
+
+    assign queue[k] = entry;
   end
 
   always_ff @(posedge clk) begin

@@ -49,7 +49,8 @@ module chain_walker
   output logic [7:0]   walk_done,
   output logic [2:0]   walk_count [8],
   output logic [1:0]   reads,
-  output logic [7:0]   contended
+  output logic [7:0]   contended,
+  output logic         active
 );
 
   localparam int unsigned DEPTH = 6;
@@ -361,5 +362,8 @@ module chain_walker
       end
     end
   end
+
+  // Report work in progress or due at the next edge
+  assign active = start != '0 || idle != '1 || head_valid != '0 || held_valid || open || refused != '0;
 
 endmodule

@@ -4,6 +4,8 @@ module command_output
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         reset_window,
   input  logic         image_start,
   input  logic [5:0]   cycle,
 
@@ -36,7 +38,8 @@ module command_output
   output logic         cmd_last_stripe,
   output logic         cmd_last_image,
 
-  output logic [15:0]  search_max_cycles
+  output logic [15:0]  search_max_cycles,
+  output logic         active
 );
 
   // Records of searched positions
@@ -93,6 +96,7 @@ module command_output
   logic         need;
 
   // Ask for the next word from registers, so the window port sees no arithmetic
+  logic        ask;
   logic        asking;
   logic        ask_partial;
   logic [1:0]  ask_limit;
@@ -101,14 +105,15 @@ module command_output
   assign need        = covering || record_count != 2'd0;
   assign next_word   = emit_pos[12:2] + 11'(held);
   assign available   = written - {next_word, 2'b00};
+  assign ask         = !fetch_taken && !in_flight && !partial && (held <= 2'd1)
+                    && !available[12] && (available != 13'd0)
+                    && (available >= 13'd4 || (held == 2'd0 && need && !earlier(written, front)));
 
   always_ff @(posedge clk) begin
     if (!rst_n || image_start) begin
       asking <= 1'b0;
     end else begin
-      asking <= !fetch_taken && !in_flight && !partial && (held <= 2'd1)
-             && !available[12] && (available != 13'd0)
-             && (available >= 13'd4 || (held == 2'd0 && need && !earlier(written, front)));
+      asking <= ask;
     end
     ask_partial <= available < 13'd4;
     ask_limit   <= written[1:0];
@@ -167,9 +172,22 @@ module command_output
   end
 
   // Take in the landed word
-  always_ff @(posedge clk) begin
-    if (fetch_landed)
-      words[flight_word[0]] <= fetch_pixels;
+  for (genvar k = 0; k < 2; k++) begin : g_word
+    logic         word_clk;
+    logic [127:0] pixels;
+
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      ((fetch_landed && flight_word[0] == 1'(k)) || reset_window),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      pixels <= fetch_pixels;
+    end
+
+    assign words[k] = pixels;
   end
 
   // Emit one command a cycle
@@ -253,5 +271,8 @@ module command_output
     else if (cmd_valid && cmd_ready && cmd_searched && !cmd_contended && 16'(latency) > search_max_cycles)
       search_max_cycles <= 16'(latency);
   end
+
+  // Report work in progress or due at the next edge
+  assign active = record_count != 2'd0 || covering || cmd_valid || asking || (!image_start && ask) || in_flight;
 
 endmodule

@@ -4,6 +4,8 @@ module hash_insert
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         reset_window,
   input  logic         image_start,
 
   input  logic         in_valid,
@@ -49,7 +51,8 @@ module hash_insert
   output logic         stage_open,
   output logic         link_write,
   output logic         link_write_macro,
-  output logic [7:0]   link_write_word
+  output logic [7:0]   link_write_word,
+  output logic         active
 );
 
   // Hash and tag of one position
@@ -76,6 +79,11 @@ module hash_insert
 
   logic [13:0] hash_before;
   logic [13:0] hash_last;
+  logic        pending_clk;
+  logic        insert_clk;
+  logic        read_clk;
+  logic        group_clk;
+  logic        inserted_clk;
 
   assign hash_before = hash_tag(pending_pixel, in_pixel);
   assign hash_last   = hash_tag(in_pixel, 32'd0);
@@ -88,14 +96,39 @@ module hash_insert
       pending <= !in_last_stripe;
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      pending_pixel <= in_pixel;
-      if (pending)
-        hashes[4'(land_pos - 13'd1)] <= hash_before;
-      if (in_last_stripe)
-        hashes[land_pos[3:0]] <= hash_last;
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (in_valid || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_pixel <= in_pixel;
+  end
+
+  // Write a hash into its entry, from the position before the one landing or from a stripe end
+  for (genvar k = 0; k < 16; k++) begin : g_hash
+    logic        previous;
+    logic        ending;
+    logic        hash_clk;
+    logic [13:0] value;
+
+    assign previous = pending && land_pos[3:0] == 4'(k + 1);
+    assign ending   = in_last_stripe && land_pos[3:0] == 4'(k);
+
+    clock_gate u_hash_gate (
+      .clk         (clk),
+      .enable      ((in_valid && (previous || ending)) || reset_window),
+      .test_enable (scan_en),
+      .gated_clk   (hash_clk)
+    );
+
+    always_ff @(posedge hash_clk) begin
+      value <= ending ? hash_last : hash_before;
     end
+
+    assign hashes[k] = value;
   end
 
   // Insert once the lookahead of eight pixels has landed, at most eight positions ahead of the front
@@ -128,11 +161,18 @@ module hash_insert
   assign hash       = hashes[next_insert[3:0]][9:0];
   assign tag        = hashes[next_insert[3:0]][13:10];
 
-  always_ff @(posedge clk) begin
+  clock_gate u_insert_gate (
+    .clk         (clk),
+    .enable      (insert || image_start || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (insert_clk)
+  );
+
+  always_ff @(posedge insert_clk) begin
     if (!rst_n || image_start) begin
       next_insert <= '0;
       past_half   <= 1'b0;
-    end else if (insert) begin
+    end else begin
       next_insert <= next_insert + 13'd1;
       past_half   <= past_half || next_insert[12];
     end
@@ -189,14 +229,19 @@ module hash_insert
       read_valid <= insert;
   end
 
-  always_ff @(posedge clk) begin
-    if (insert) begin
-      read_pos   <= next_insert;
-      read_macro <= hash[0];
-      read_lane  <= hash[2:1];
-      read_tag   <= tag;
-      read_big   <= past_half || next_insert[12];
-    end
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (insert || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_pos   <= next_insert;
+    read_macro <= hash[0];
+    read_lane  <= hash[2:1];
+    read_tag   <= tag;
+    read_big   <= past_half || next_insert[12];
   end
 
   assign read_word   = read_macro ? head1_rdata : head0_rdata;
@@ -206,23 +251,49 @@ module hash_insert
   assign first_tag   = read_tag;
   assign first_big   = read_big;
 
-  // Keep the first entries of the positions in flight
+  // Keep the first entries of the positions in flight, and stage eight links to write them as one word
   logic [15:0] entries [8];
   logic [3:0]  tags [8];
   logic [7:0]  bigs;
 
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      entries[read_pos[2:0]] <= first_entry;
-      tags[read_pos[2:0]]    <= read_tag;
-      bigs[read_pos[2:0]]    <= read_big;
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic        entry_clk;
+    logic [15:0] entry;
+    logic [3:0]  entry_tag;
+    logic        entry_big;
+    logic [15:0] link;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((read_valid && read_pos[2:0] == 3'(i)) || reset_window),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry     <= first_entry;
+      entry_tag <= read_tag;
+      entry_big <= read_big;
+      link      <= first_entry;
     end
+
+    assign entries[i]              = entry;
+    assign tags[i]                 = entry_tag;
+    assign bigs[i]                 = entry_big;
+    assign stage_links[16*i +: 16] = link;
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_inserted_gate (
+    .clk         (clk),
+    .enable      (read_valid || image_start || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (inserted_clk)
+  );
+
+  always_ff @(posedge inserted_clk) begin
     if (!rst_n || image_start)
       inserted <= '0;
-    else if (read_valid)
+    else
       inserted <= read_pos + 13'd1;
   end
 
@@ -230,17 +301,15 @@ module hash_insert
   assign table_tag   = tags[table_index];
   assign table_big   = bigs[table_index];
 
-  // Stage eight links and write them as one word
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      // Write the link through a constant slice. A variable part-select is written out by synthesis as a select at a
-      // negative offset, which the simulator misreads.
-      for (int i = 0; i < 8; i++) begin
-        if (read_pos[2:0] == 3'(i))
-          stage_links[16*i +: 16] <= first_entry;
-      end
-      stage_group <= read_pos[11:3];
-    end
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (read_valid || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    stage_group <= read_pos[11:3];
   end
 
   // Forward from the staged word only until it is complete, since the next group then overwrites it
@@ -257,5 +326,9 @@ module hash_insert
 
   assign link_write_macro = stage_group[0];
   assign link_write_word  = stage_group[8:1];
+
+  // Report work in progress or due at the next edge
+  assign active = clearing || insert || (!image_start && !clearing_after && lookahead_after && lead_after)
+               || read_valid || link_write;
 
 endmodule

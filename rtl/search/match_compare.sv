@@ -50,7 +50,8 @@ module match_compare
   output logic [5:0]   rec_time,
   input  logic         rec_ready,
 
-  output logic [7:0]   contended
+  output logic [7:0]   contended,
+  output logic         active
 );
 
   localparam int unsigned SLOTS = 15;
@@ -415,5 +416,8 @@ module match_compare
     if (decide_held)
       contended[s3_pos[2:0]] = 1'b1;
   end
+
+  // Report work in progress or due at the next edge
+  assign active = shift || s3_valid || open || extending || ext_valid || compare_held || decide_held;
 
 endmodule

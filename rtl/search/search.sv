@@ -2,6 +2,8 @@
 module search (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         reset_window,
   input  logic [10:0]  cfg_width,
   input  logic         image_start,
 
@@ -25,6 +27,7 @@ module search (
   output logic [31:0]  window_reads,
   output logic [31:0]  chain_reads,
   output logic         busy,
+  output logic         clock_request,
 
   output logic         window0_ce,
   output logic         window0_we,
@@ -89,6 +92,39 @@ module search (
 
   assign starting = image_start || restart;
 
+  // Run the group clock while a stage works and for two cycles after
+  // Once a stage has been idle for two cycles, every register that follows
+  // another without an enable has settled, and nothing moves again before a
+  // residual lands or the next image starts.
+  logic search_clk;
+  logic working;
+  logic working_last;
+  logic awake;
+  logic hash_active;
+  logic walk_active;
+  logic window_active;
+  logic compare_active;
+  logic output_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      working_last <= 1'b0;
+      awake        <= 1'b0;
+    end else begin
+      working_last <= working;
+      awake        <= image_start || (res_valid && res_ready) || working || working_last;
+    end
+  end
+
+  clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (awake || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (search_clk)
+  );
+
+  assign clock_request = awake || res_valid;
+
   logic         clearing;
   logic [12:0]  base;
   logic [12:0]  front;
@@ -133,19 +169,35 @@ module search (
   // Note a stripe end while it is the last position landed
   // A short lookahead is then complete. A flag kept until the next image would let a position more than 4096 after
   // that end pass for one before it.
-  always_ff @(posedge clk) begin
+  logic land_clk;
+  logic last_clk;
+
+  clock_gate u_land_gate (
+    .clk         (search_clk),
+    .enable      (in_valid || restart || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (land_clk)
+  );
+
+  always_ff @(posedge land_clk) begin
     if (!rst_n || restart) begin
       land_pos  <= '0;
       end_valid <= 1'b0;
-    end else if (in_valid) begin
+    end else begin
       land_pos  <= land_pos + 13'd1;
       end_valid <= in_last_stripe;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid)
-      last_pixel <= in_pixel;
+  clock_gate u_last_gate (
+    .clk         (search_clk),
+    .enable      (in_valid || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    last_pixel <= in_pixel;
   end
 
   // Insertion
@@ -169,8 +221,10 @@ module search (
   logic [7:0]   link_write_word;
 
   hash_insert u_hash_insert (
-    .clk              (clk),
+    .clk              (search_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .reset_window     (reset_window),
     .image_start   (restart),
     .in_valid         (in_valid),
     .in_pixel         (in_pixel),
@@ -211,7 +265,8 @@ module search (
     .stage_open       (stage_open),
     .link_write       (link_write),
     .link_write_macro (link_write_macro),
-    .link_write_word  (link_write_word)
+    .link_write_word  (link_write_word),
+    .active           (hash_active)
   );
 
   // Chain walk
@@ -227,7 +282,7 @@ module search (
   logic [7:0]   walk_contended;
 
   chain_walker u_chain_walker (
-    .clk              (clk),
+    .clk              (search_clk),
     .rst_n            (rst_n),
     .image_start   (restart),
     .cfg_width        (cfg_width),
@@ -267,7 +322,8 @@ module search (
     .walk_done        (walk_done),
     .walk_count       (walk_count),
     .reads            (link_reads),
-    .contended        (walk_contended)
+    .contended        (walk_contended),
+    .active           (walk_active)
   );
 
   // Window
@@ -297,8 +353,10 @@ module search (
   logic [7:0]   window_contended;
 
   window u_window (
-    .clk           (clk),
+    .clk           (search_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .reset_window  (reset_window),
     .image_start (restart),
     .in_valid      (in_valid),
     .in_pixel      (in_pixel),
@@ -357,7 +415,8 @@ module search (
     .next_valid    (next_valid),
     .next_pos      (next_pos),
     .read_issued   (read_issued),
-    .contended     (window_contended)
+    .contended     (window_contended),
+    .active        (window_active)
   );
 
   assign out_ready = cmp_ready;
@@ -377,7 +436,7 @@ module search (
   logic [5:0]   head_time [8];
 
   match_compare u_match_compare (
-    .clk              (clk),
+    .clk              (search_clk),
     .rst_n            (rst_n),
     .image_start   (restart),
     .in_valid         (in_valid),
@@ -420,15 +479,18 @@ module search (
     .rec_contended    (rec_contended),
     .rec_time         (rec_time),
     .rec_ready        (rec_ready),
-    .contended        (compare_contended)
+    .contended        (compare_contended),
+    .active           (compare_active)
   );
 
   // Command stream
   logic [5:0] cycle;
 
   command_output u_command_output (
-    .clk               (clk),
+    .clk               (search_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .reset_window      (reset_window),
     .image_start   (restart),
     .cycle             (cycle),
     .rec_valid         (rec_valid),
@@ -457,10 +519,13 @@ module search (
     .cmd_distance      (cmd_distance),
     .cmd_last_stripe   (cmd_last_stripe),
     .cmd_last_image    (cmd_last_image),
-    .search_max_cycles (search_max_cycles)
+    .search_max_cycles (search_max_cycles),
+    .active            (output_active)
   );
 
   // Time and contention of the positions in flight
+  // The cycle count stays on the engine clock, which runs while any position
+  // is in flight, so that a latency never loses a cycle.
   always_ff @(posedge clk) begin
     if (!rst_n)
       cycle <= '0;
@@ -471,11 +536,11 @@ module search (
   // Contention marks arrive one cycle late, which only makes the counter stricter
   logic [7:0] marks;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     marks <= walk_contended | window_contended | compare_contended;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     for (int i = 0; i < 8; i++) begin
       if (insert && insert_pos[2:0] == 3'(i)) begin
         head_time[i] <= cycle;
@@ -491,23 +556,67 @@ module search (
   logic       counted_window;
   logic [1:0] counted_chain;
 
-  always_ff @(posedge clk) begin
+  logic searched_clk;
+  logic window_reads_clk;
+  logic chain_reads_clk;
+
+  always_ff @(posedge search_clk) begin
     if (!rst_n || restart) begin
       counted_search <= 1'b0;
       counted_window <= 1'b0;
       counted_chain  <= '0;
-      searched_count <= '0;
-      window_reads   <= '0;
-      chain_reads    <= '0;
     end else begin
       counted_search <= rec_valid;
       counted_window <= read_issued;
       counted_chain  <= link_reads;
-      searched_count <= searched_count + 32'(counted_search);
-      window_reads   <= window_reads + 32'(counted_window);
-      chain_reads    <= chain_reads + 32'(counted_chain[0]) + 32'(counted_chain[1]);
     end
   end
+
+  clock_gate u_searched_gate (
+    .clk         (search_clk),
+    .enable      (counted_search || restart || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (searched_clk)
+  );
+
+  always_ff @(posedge searched_clk) begin
+    if (!rst_n || restart)
+      searched_count <= '0;
+    else
+      searched_count <= searched_count + 32'd1;
+  end
+
+  clock_gate u_window_reads_gate (
+    .clk         (search_clk),
+    .enable      (counted_window || restart || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (window_reads_clk)
+  );
+
+  always_ff @(posedge window_reads_clk) begin
+    if (!rst_n || restart)
+      window_reads <= '0;
+    else
+      window_reads <= window_reads + 32'd1;
+  end
+
+  clock_gate u_chain_reads_gate (
+    .clk         (search_clk),
+    .enable      (counted_chain != 2'd0 || restart || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (chain_reads_clk)
+  );
+
+  always_ff @(posedge chain_reads_clk) begin
+    if (!rst_n || restart)
+      chain_reads <= '0;
+    else
+      chain_reads <= chain_reads + 32'(counted_chain[0]) + 32'(counted_chain[1]);
+  end
+
+  // Collect the work of every stage
+  assign working = restart || in_valid || counted_search || counted_window || counted_chain != 2'd0 || marks != 8'd0
+                || hash_active || walk_active || window_active || compare_active || output_active;
 
   assign busy = starting || clearing || in_valid || (land_pos != emit_pos) || cmd_valid;
 

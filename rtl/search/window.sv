@@ -4,6 +4,8 @@ module window
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         reset_window,
   input  logic         image_start,
 
   input  logic         in_valid,
@@ -69,7 +71,8 @@ module window
   output logic [12:0]  next_pos,
 
   output logic         read_issued,
-  output logic [7:0]   contended
+  output logic [7:0]   contended,
+  output logic         active
 );
 
   // Collect four pixels a word
@@ -95,11 +98,22 @@ module window
 
   // Write each lane through a constant slice. A variable part-select here is written out by synthesis as a select
   // at a negative offset, which the simulator misreads.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      if (in_valid && lane == 2'(i))
-        stage[32*i +: 32] <= in_pixel;
+  for (genvar i = 0; i < 3; i++) begin : g_stage
+    logic        stage_clk;
+    logic [31:0] pixel;
+
+    clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      ((in_valid && lane == 2'(i)) || reset_window),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      pixel <= in_pixel;
     end
+
+    assign stage[32*i +: 32] = pixel;
   end
 
   // Never overwrite a pixel that has not been emitted
@@ -141,12 +155,19 @@ module window
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_load) begin
-      word_index <= land_pos[12:2];
-      word_data  <= next_word;
-      word_end   <= land_pos + 13'd1;
-    end
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load || reset_window),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_index <= land_pos[12:2];
+    word_data  <= next_word;
+    word_end   <= land_pos + 13'd1;
   end
 
   // Choose this cycle's read
@@ -384,5 +405,8 @@ module window
     if (s1_valid && !s1_move)
       contended[s1_pos[2:0]] = 1'b1;
   end
+
+  // Report work in progress or due at the next edge
+  assign active = word_valid || s1_valid || fetch_flight || out_valid || held_back;
 
 endmodule
