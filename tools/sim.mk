@@ -12,6 +12,9 @@ sim_rtl = $(SIM_RUN) -f $(1) $(2) --top $(3) --threads $(SIM_THREADS) --seed $(S
 # Netlist testbench from X that writes the toggles of one scope as SAIF: $(1) file list, $(2) top, $(3) SAIF, $(4) scope
 sim_netlist_saif = $(call sim_netlist,$(1),$(2)) --activity $(3) --activity-scope $(4)
 
+# The same, counting from a time on: $(5) start in ticks of the finest time precision (1 ps in the benches)
+sim_netlist_saif_from = $(call sim_netlist_saif,$(1),$(2),$(3),$(4)) --activity-from $(5)
+
 # Netlist testbench from X with the layout's delays and timing checks: $(1) file list, $(2) tops, $(3) scope of
 # the netlist, $(4) SDF, $(5) violation report. Checks only report, so a violation never makes an X.
 sim_netlist_timed = $(SIM_RUN) -f $(1) $(addprefix --top ,$(2)) -sdf max:$(3)=$(4) -sdf_port_wires \
