@@ -205,3 +205,4 @@ clean-layout:
 FORCE:
 
 -include irmap.mk
+-include power.mk

@@ -15,10 +15,11 @@ IR_SCALE          = 1.25
 IR_LIMIT_PCT      = 3.0
 FAULTS            = $(BUILD)/own/faults
 SIGNOFF_STEPS     = signoff-scan signoff-reset signoff-layout signoff-power signoff-ir signoff-views \
-                    handoff-sdc-check pin-table-check exceptions netsim-bist netsim-power
+                    handoff-sdc-check pin-table-check exceptions netsim-bist netsim-power signoff-ports netsim-ports \
+                    power-figures
 FAULT_STEPS       = fault-scan-chain fault-scan-isolation fault-reset fault-layout fault-power fault-ir fault-views \
                     fault-views-cover fault-views-related fault-views-arc handoff-sdc-fault pin-table-fault \
-                    exceptions-fault fault-irmap netsim-faults
+                    exceptions-fault fault-irmap netsim-faults fault-ports fault-ports-wake power-figures-faults
 
 .PHONY: signoff-scripts signoff-scripts-faults signoff-layout-session $(SIGNOFF_STEPS) $(FAULT_STEPS)
 
@@ -197,3 +198,39 @@ BUILD ?= build
 
 doc/layout.png: $(BUILD)/eco/eco.png scripts/shrink_picture.py
 	@python3 scripts/shrink_picture.py $< $@ 720
+
+# Stream ports while the engine idles with a token held or a beat offered, on the RTL and the final netlist
+PORTS_OUT = $(SIGNOFF_OUT)/ports
+
+.PHONY: signoff-ports netsim-ports fault-ports fault-ports-wake
+
+signoff-ports:
+	@python3 scripts/signoff_ports.py --filelist $(SIGNOFF_FILELIST) --out $(PORTS_OUT)/rtl
+	$(call signoff_logged,$(PORTS_OUT)/rtl/sim.log,$(call sim_rtl,$(SIGNOFF_FILELIST),$(wildcard sim/macros/*.v sim/cells/*.v) \
+	  $(PORTS_OUT)/rtl/signoff_ports_probe.sv scripts/signoff_ports_tb.sv,signoff_ports_tb),^(ports:|PORTS |ERROR))
+	@grep -q '^PORTS PASS$$' $(PORTS_OUT)/rtl/sim.log
+
+netsim-ports:
+	@python3 scripts/signoff_ports.py --netlist $(SIGNOFF_NETLIST) --rtl-filelist $(SIGNOFF_FILELIST) --out $(PORTS_OUT)/netlist
+	$(call signoff_logged,$(PORTS_OUT)/netlist/sim.log,$(call sim_netlist,$(PORTS_OUT)/netlist/files.f,signoff_ports_tb),^(ports:|PORTS |ERROR))
+	@grep -q '^PORTS PASS$$' $(PORTS_OUT)/netlist/sim.log
+
+# Root enable without the terms that hold it open through an image and its waiting tokens
+# Moving the token port registers onto the root-gated clock alone is masked by these terms, so it is no fault here.
+fault-ports:
+	@mkdir -p $(FAULTS)/ports
+	@sed '/assign clock_request/,/;/ s/ || image_busy//' rtl/control/engine_control.sv > $(FAULTS)/ports/engine_control.sv
+	@sed '/assign clock_request/ { s/= busy || /= /; s/ || tok_tvalid//; }' rtl/back/token_emitter.sv > $(FAULTS)/ports/token_emitter.sv
+	@! cmp -s rtl/control/engine_control.sv $(FAULTS)/ports/engine_control.sv || { echo "fault-ports: no image term to take out"; exit 1; }
+	@! cmp -s rtl/back/token_emitter.sv $(FAULTS)/ports/token_emitter.sv || { echo "fault-ports: no token terms to take out"; exit 1; }
+	@sed -e 's#^rtl/control/engine_control.sv$$#$(FAULTS)/ports/engine_control.sv#' \
+	  -e 's#^rtl/back/token_emitter.sv$$#$(FAULTS)/ports/token_emitter.sv#' $(FILELIST) > $(FAULTS)/ports/files.f
+	$(call signoff_must_fail,ports,signoff-ports SIGNOFF_FILELIST=$(FAULTS)/ports/files.f,token [0-9]+ of image [0-9]+ repeated)
+
+# SNAPSHOT request left out of the root enable, so that an idle engine misses it
+fault-ports-wake:
+	@mkdir -p $(FAULTS)/ports-wake
+	@sed '/assign clock_request/ s/ || snapshot_change//' rtl/control/engine_control.sv > $(FAULTS)/ports-wake/engine_control.sv
+	@! cmp -s rtl/control/engine_control.sv $(FAULTS)/ports-wake/engine_control.sv || { echo "fault-ports-wake: no snapshot term to take out"; exit 1; }
+	@sed 's#^rtl/control/engine_control.sv$$#$(FAULTS)/ports-wake/engine_control.sv#' $(FILELIST) > $(FAULTS)/ports-wake/files.f
+	$(call signoff_must_fail,ports-wake,signoff-ports SIGNOFF_FILELIST=$(FAULTS)/ports-wake/files.f,SNAPSHOT while idle: STATUS)
