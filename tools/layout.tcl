@@ -11,3 +11,15 @@ proc clock_tree_limits {skew slew} {
 proc repair_in_place {} {
   return [list -skip_cell_moves]
 }
+
+# Arrival of the rising clock edge at a pin in ps, the latest (max) or the earliest (min) over the loaded corners
+proc clock_arrival {pin min_max} {
+  expr {[sta::Pin_arrival $pin rise $min_max] * 1e12}
+}
+
+# Time a gate's inputs one at a time, as sign-off's timer does
+# The layout tool times the inputs of a gate that carry one signal as switching together by default. Under the held
+# engine reset of the off mode that added 50 to 60 ps to engine paths that sign-off reads as met.
+proc time_as_signoff {} {
+  set_joint_inputs 0
+}
