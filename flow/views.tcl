@@ -60,6 +60,10 @@ read_spef $::env(SPEF)
 set ::test_ports_free 0
 read_sdc $::env(SDC)
 
+# Time the gates as sign-off does
+source $::env(PNR_HOOKS)
+time_as_signoff
+
 # Write the timing model
 write_timing_model -library_name match_engine_${mode}_${corner} $view_file
 puts [format "report: %s at %s, worst setup slack %.1f ps, worst hold slack %.1f ps, model written to %s" $mode $corner \

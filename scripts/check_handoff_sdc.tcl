@@ -34,6 +34,10 @@ set ::clock_tree_built 1
 say "reading $sdc_file"
 read_sdc $sdc_file
 
+# Time the gates as sign-off does
+source $::env(PNR_HOOKS)
+time_as_signoff
+
 # Write each port's worst setup and hold slack
 set handle [open $figures w]
 set ports [lsort [lmap port [get_ports *] {get_full_name $port}]]

@@ -52,6 +52,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 puts "views_block: read $::env(SDC), $::cut_paths set_max_delay -ignore_clock_latency cut"
 
+# Time the gates as the model's session does
+source $::env(PNR_HOOKS)
+time_as_signoff
+
 # Time without credit for shared clock paths
 # The credit between a port's launching register and its reference register can't pass through a model's pins.
 set sta_crpr_enabled 0
