@@ -206,3 +206,4 @@ FORCE:
 
 -include irmap.mk
 -include power.mk
+-include gates.mk

@@ -5,7 +5,8 @@ The plan of the match engine was reviewed before design work began, by
 reviewers who had only the requirements and the plan and whose task was to
 break it with concrete cases. Findings R1 to R13 are those of the Design
 review of the match engine plan. Findings S1 to S6 come from a second reading
-of the corrected plan. Every fix below is in :doc:`specification`,
+of the corrected plan, and G1 to G3 from the review of the clock-gating plan
+of release 1.1. Every fix below is in :doc:`specification`,
 :doc:`interface`, :doc:`units` or :doc:`floorplan`.
 
 Bench runs are named by their ``test`` argument. A finding stays open until
@@ -229,3 +230,59 @@ Second review
        handshake).
      - none in the block, because the testbench has no supply. It is a rule
        for the chip (:doc:`integration`).
+
+Clock gating, release 1.1
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The first plan put the stream port registers behind the engine root
+       gate. With ``tok_tvalid`` held at 1 by a low ``tok_tready`` when the
+       engine goes idle, the gate closes, ``tok_tready`` rises and the
+       transfer completes at the pins without the register seeing it, so
+       the token repeats. A beat taken with ``pix_tready`` at 1 is lost the
+       same way, and an extra gate stage would move the port registers'
+       clock away from the latency on which the port budgets closed.
+     - serious
+     - The skid buffers behind ``pix_tready`` and ``tok_tvalid`` (the whole
+       of ``token_output``) stay on the free-running ``eng_clk``, and the
+       root enable holds the gate open while an image runs or a token
+       waits. Each gate stands at a branch point in place of a tree buffer.
+     - ``make signoff-ports`` on the RTL and ``make netsim-ports`` on the
+       final netlist (directed run with a token held and a beat offered
+       while the engine idles), and the ``pix_*`` and ``tok_*`` port slacks
+       at SS in the release 1.1 sign-off run
+   * - G2
+     - With every register gate open while the reset is held, an engine
+       that sits isolated and in reset with its rail up and ``eng_clk``
+       running draws 70 to 80 mW, more than the same engine idle.
+     - serious
+     - Register gates open for the first eight cycles of an engine reset,
+       counted beside the reset synchronizer on the free-running clock, and
+       then close while the reset stays held. Because the switched domain
+       starts from random state, ``power_control`` also keeps them open
+       through its power-up wait (``engine_waking``). Macro gates take no
+       reset term.
+     - ``make power-figures`` (held-in-reset power beside the idle power)
+   * - G3
+     - ``fakeregfile_128x64`` has separate read and write clocks, and its
+       view charges each pin on every edge, so one gate recovers at most half
+       its power. A gate on either enable alone drops the other port's lone
+       accesses (the head clear and the last histogram write are write-only
+       cycles).
+     - minor
+     - The read clock is gated on the read enable and the write clock on the
+       write enable that reach the macro, BIST included: 19 macro gates in
+       all.
+     - ``test=photo``, ``test=peak`` and ``test=bist`` (histogram,
+       code-length and BIST checks, including the read and write of one word
+       in one cycle)
+

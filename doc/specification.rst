@@ -456,3 +456,89 @@ cycle after it is issued. A macro fails when any read differs, and its bit in
 cycles of overhead, 5,184 cycles in all, well under the 10,000-cycle limit.
 Pixels are not accepted and no token is emitted during BIST. Memory contents
 are lost, so the next image clears heads and histograms as usual.
+
+Clock gating
+------------
+
+Release 1.0 clocked every register and every macro in every cycle. Its
+sign-off power on the peak workload was 132.0 mW: 41.5 mW of specified SRAM
+power, 58.3 mW that the kit's macro views charge on every clock edge whether
+the macro is enabled or not (6.06 mW per register file, shared between its
+read and write clocks, and about 3.1 mW per other macro), 18.2 mW in the
+12,771 registers, 7.8 mW of logic and 6.3 mW of clock buffers. Release 1.1
+gates the clocks to recover that power, with the behaviour at the pins, the
+throughput and the cycle counts of release 1.0.
+
+Every gate is the kit's integrated clock gate behind the ``clock_gate``
+wrapper. It latches its enable while the clock is low and passes the next
+rising edge only when the enable was 1, so a gated register loads exactly as
+a register with that enable would. ``scan_en`` drives every test enable, so
+scan shift clocks every register. Each enable comes from a register or one
+shallow level of logic after registers, so it has most of the cycle to reach
+its gate.
+
+The gates form four kinds:
+
+Engine root gate
+    Clocks all of ``u_core`` except the reset synchronizer, the request
+    synchronizers and edge detectors of ``engine_control``, the reset-window
+    counter and the stream skid buffers of ``pixel_input`` and
+    ``token_output``, which stay on the free-running ``eng_clk``. It is open
+    while a request from the always-on side is pending (``START``,
+    ``BIST_START``, ``SNAPSHOT`` or a drain), while an image or BIST runs,
+    while a beat or token is in flight in any unit, and during the reset
+    window. A request reaches the first gated edge on the third ``eng_clk``
+    edge after its toggle changes (two synchronizer stages and the edge
+    detector), the same edge at which release 1.0 first updated an engine
+    register, so no cycle is added.
+
+Macro gates
+    Nineteen gates, one on the clock of each 256 x 128 and 64 x 256 macro,
+    following the chip enable that reaches the macro, and one on each of the
+    read and write clocks of each register file, following its read or write
+    enable. The enables are taken after the BIST multiplexer, so BIST
+    accesses are clocked too. A write-only or read-only cycle of a register
+    file clocks only its own port. The gain depends on the kit's macro
+    views, which charge clock power on every edge: a compiled SRAM that
+    gates its own clock internally would show a much smaller gain here.
+
+Unit gates
+    The analysis datapath (``tile_analysis``, most of ``tile_select`` and the
+    further candidates of ``cross_color_search``) is open during the
+    analysis pass. The predictors are open while a pixel is in their two
+    stages. The search group (``hash_insert``, ``chain_walker``, ``window``,
+    ``match_compare`` and ``command_output``) is open from a landing or an
+    image start until two cycles after its last stage is idle. The code
+    builder is open at the end of an image. The ``mbist`` controller is open
+    during BIST; its fail bits stay on the root clock, because the
+    always-on side reads them.
+
+Bank gates
+    A bank of eight or more registers that loads under one enable (queue and
+    skid entries, accumulators, the parameter file, size and snapshot
+    captures, counters) has its own gate on that enable and no hold
+    multiplexer. On ``VDD_AO``, the AHB configuration banks are gated on
+    their writes. Banks whose enable is deep logic late in the cycle, or that
+    load in most cycles, are not gated.
+
+:doc:`clock_gates` lists every gate with its sinks, its enable and the share
+of cycles it is open on the peak and photo workloads.
+
+The registers reset synchronously, so a register gate must be open while its
+reset acts. Beside the reset synchronizer, on the free-running ``eng_clk``, a
+counter opens every register gate of the engine (root, unit and bank gates)
+for the first eight cycles of an engine reset, which is more than the two
+cycles that the deepest gate chain needs, and the gates then close while the
+reset stays held. An engine that is isolated and held in reset, with its
+rail up and ``eng_clk`` running, therefore draws about its idle power. The
+switched domain powers up with random state, so that counter can't be
+trusted at power-up: ``power_control`` holds the level ``engine_waking``
+high from the rising power request until it releases the engine reset (the
+16 ``fab_clk`` cycles of the power-up wait), and the engine keeps its
+register gates open while the synchronized level is high. Registers behind a
+gate take their reset one edge after the reset asserts rather than at the
+first edge, because the window is registered. Macro gates take no reset
+term, because the macros have no reset. On ``VDD_AO`` the bank gates are open
+while the synchronized fabric reset is asserted, because the always-on
+registers also power up random. The ring stages, the synchronizers,
+``power_control`` and the reset synchronizers are never gated.

@@ -35,16 +35,21 @@ always-on              ``ahb_regs``, ``power_control``, ``ring_stage``
 Wrappers
 --------
 
-Every SRAM, synchronizer and clamp is instantiated through one of these
-modules, in ``rtl/lib``. The design has no clock gate.
+Every SRAM, clock gate, synchronizer and clamp is instantiated through one
+of these modules, in ``rtl/lib``.
 
 =====================  =================================================================
 module                 contents
 =====================  =================================================================
-``sram_256x128``       ``fakeram_256x128`` with a BIST multiplexer
-``sram_64x256``        ``fakeram7_64x256`` with a BIST multiplexer
+``sram_256x128``       ``fakeram_256x128`` with a BIST multiplexer and a clock gate on
+                       the chip enable that reaches the macro
+``sram_64x256``        ``fakeram7_64x256`` with a BIST multiplexer and a clock gate on
+                       the chip enable
 ``regfile_128x64``     ``fakeregfile_128x64`` (one read, one masked write port) with a
-                       BIST multiplexer
+                       BIST multiplexer, the read clock gated on the read enable and
+                       the write clock on the write enable
+``clock_gate``         the kit's integrated clock gate (ICGx4, LVT), test enable from
+                       ``scan_en``
 ``sync_bit``           two-stage synchronizer, parameter ``RESET_VALUE``
 ``sync_reset``         reset synchronizer: asynchronous assertion, two-stage release
 ``clamp_low``          isolation AND gate, output 0 while ``iso`` is 1
