@@ -42,14 +42,30 @@ ci-model:
 	python3 -m pytest -q model/test_model.py
 
 # Unit testbenches
+# A bench with a row 'unit-bench:NAME' in signoff/pending is a listed miss: it still runs, and it must fail. Any other
+# bench must pass, and a listed bench that passes fails the step until its row is removed.
+CI_UNIT_MISSES = $(shell sed -n 's/^unit-bench:\([a-z_]*\).*/\1/p' signoff/pending)
+
 ci-units:
-	@failed=""; \
+	@failed=""; missed=""; \
 	for bench in $(CI_UNIT_BENCHES); do \
+	  name=$${bench#tb/unit/run_}; name=$${name%.sh}; \
 	  echo "ci-units: $$bench"; \
-	  bash $$bench || failed="$$failed $$bench"; \
+	  if bash $$bench; then verdict=passed; else verdict=failed; fi; \
+	  case " $(CI_UNIT_MISSES) " in \
+	    *" $$name "*) \
+	      if [ $$verdict = failed ]; then \
+	        echo "ci-units: $$name failed, a listed miss: $$(sed -n "s/^unit-bench:$$name *//p" signoff/pending)"; \
+	        missed="$$missed $$name"; \
+	      else \
+	        echo "ci-units: $$name passed but is listed in signoff/pending: remove its row"; failed="$$failed $$bench"; \
+	      fi ;; \
+	    *) [ $$verdict = passed ] || failed="$$failed $$bench" ;; \
+	  esac; \
 	done; \
+	if [ -n "$$missed" ]; then echo "ci-units: listed misses:$$missed"; fi; \
 	if [ -n "$$failed" ]; then echo "ci-units: failed:$$failed"; exit 1; fi; \
-	echo "ci-units: all $(words $(CI_UNIT_BENCHES)) benches passed"
+	echo "ci-units: $(words $(CI_UNIT_BENCHES)) benches run, every unlisted one passed"
 
 # Run a command with its output shown and kept, and its exit status in a file beside the log
 # The status file stands in for pipefail, which the make shell lacks.
