@@ -78,7 +78,7 @@ $(BUILD)/macros/macros.odb: $(BUILD)/macros/inputs.sha256
 # Pins
 pins: $(BUILD)/pins/pins.odb
 $(BUILD)/pins/inputs.sha256: $(BUILD)/macros/macros.odb FORCE
-	$(call stamp,$(BUILD)/macros/macros.odb flow/pins.tcl $(STAGE_COMMON))
+	$(call stamp,$(BUILD)/macros/macros.odb flow/pins.tcl constraints/pins.txt $(STAGE_COMMON))
 $(BUILD)/pins/pins.odb: $(BUILD)/pins/inputs.sha256
 	$(call stage,pins,STAGE_IN=$(BUILD)/macros/macros.odb)
 

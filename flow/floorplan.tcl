@@ -46,32 +46,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the die for 52% utilization, twice as wide as tall
-# The allowances are the ones the signed-off layout measured: scan flops (SDFHx1 is 0.073 um2 larger than DFFHQNx1),
-# then 8.8% for the clock trees, repair and hold buffers as built, and 200 um2 of taps.
-set planned_cells [expr {($cell_area + 0.0729 * $flops) * 1.088 + 200.0}]
-set core_area [expr {($planned_cells + $macro_area) / 0.52}]
+# Keep the outline of release 1.0
+# A top has placed the block at this die, with its pins, macros and bumps, so the outline no longer follows the
+# netlist's area. The core leaves a margin of eight rows, and the die is exactly twice as wide as tall.
 set margin 2.16
-
-# Solve for the core height that gives that core area when the die, margin included, is exactly 2:1
-# The height rounds down to four rows, so the core width stays on the 0.432 um grid and utilization lands just above 52%.
-set core_height [expr {(sqrt(4 * $margin * $margin + 8.0 * $core_area) - 2 * $margin) / 4.0}]
-if {[info exists ::env(CORE_HEIGHT)]} {
-  set core_height $::env(CORE_HEIGHT)
-}
-set core_height [expr {floor($core_height / 1.08 + 1e-6) * 1.08}]
-set core_width [expr {2.0 * $core_height + 2 * $margin}]
-
-# Keep room for the macro row
-# Across the north run three 256x128 pairs with 20 um channels, the heads, the row-buffer pair, the tile-cost macro
-# and the histogram column behind a channel of its own, 306 um in all.
-set macro_row 306.0
-if {$core_width < $macro_row} {
-  error [format "floorplan: core width %.2f um leaves no room for the %.0f um macro row" $core_width $macro_row]
-}
+set core_width 308.88
+set core_height 152.28
+set planned_cells [expr {($cell_area + 0.0729 * $flops) * 1.088 + 200.0}]
+set planned_utilization [expr {100.0 * ($planned_cells + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2 (%d flops), planned %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $flops $planned_cells $macro_area $core_width $core_height \
   [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
+
+# Warn when the planned cells leave the utilization band
+# The allowances are the ones the signed-off layout measured: scan flops (SDFHx1 is 0.073 um2 larger than
+# DFFHQNx1), then 8.8% for the clock trees, repair and hold buffers as built, and 200 um2 of taps. The design is
+# never padded to reach the band.
+if {$planned_utilization < 51.0 || $planned_utilization > 53.0} {
+  puts [format "floorplan: WARNING planned utilization %.1f%% is outside 51 to 53%%" $planned_utilization]
+} else {
+  puts [format "floorplan: planned utilization %.1f%%" $planned_utilization]
+}
 
 # Make the die with a margin of eight rows
 initialize_floorplan \

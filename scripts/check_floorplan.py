@@ -11,7 +11,10 @@ import tomllib
 from pathlib import Path
 
 TARGET_UTILIZATION = 52.0
-UTILIZATION_RANGE = (51.0, 53.0)
+# The placed cells must reach the band's 51% once the clock trees, repair and hold buffers are in: they added 0.7
+# points from placement to the ECO in run eco-4. The final layout is held to 52% +-1 by signoff_layout.py.
+PLACEMENT_GROWTH = 0.7
+UTILIZATION_RANGE = (51.0 - PLACEMENT_GROWTH, 53.0)
 ASPECT_RATIO = 2.0
 ASPECT_TOLERANCE = 0.005
 MACRO_ORIENTATIONS = ("N", "FN")
@@ -310,9 +313,10 @@ def check_utilization(report, design, masters, core):
     problems = []
     low, high = UTILIZATION_RANGE
     if not low <= utilization <= high:
-        problems.append(f"utilization {utilization:.1f}% is outside {low:.0f} to {high:.0f}%")
+        problems.append(f"utilization {utilization:.1f}% is outside {low:.1f} to {high:.1f}%")
     report.add("utilization", problems,
-               f"{utilization:.1f}% (target {TARGET_UTILIZATION:.0f}%): cells {cells:.0f}, taps {taps:.0f}, "
+               f"{utilization:.1f}% placed (target {TARGET_UTILIZATION:.0f}% at the end, at least {low:.1f}% placed): "
+               f"cells {cells:.0f}, taps {taps:.0f}, "
                f"macros {blocks:.0f} over a core of {core_area:.0f} um2")
 
 
@@ -525,6 +529,8 @@ class Netlist:
             if len(drivers) != 1:
                 return None
             inputs = self.master(drivers[0][0]).signal_pins("INPUT")
+            if "CLK" in inputs:
+                inputs = ["CLK"]
             if len(inputs) != 1:
                 return None
             net = self.design.net_of.get((drivers[0][0], inputs[0]))
