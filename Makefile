@@ -25,7 +25,7 @@ export PARAMETERS
 
 SOURCES      = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' -e '/^+/d' $(FILELIST))
 CONSTRAINTS  = $(wildcard constraints/*.sdc)
-STAGE_COMMON = flow/load.tcl flow/plan.tcl flow/report.tcl flow/domains.tcl $(CONSTRAINTS)
+STAGE_COMMON = flow/load.tcl flow/plan.tcl flow/report.tcl flow/domains.tcl flow/spares.tcl $(CONSTRAINTS)
 
 .PHONY: all synth floorplan macros pins pdn scan place ir cts route eco clocks gds views picture pictures clean-layout FORCE
 all: place picture
@@ -138,7 +138,7 @@ $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha256
 
 # Clock pin slew of the final layout at the typical corner
 clocks: $(BUILD)/eco/clocks.txt
-$(BUILD)/eco/clocks.txt: $(BUILD)/eco/eco.odb flow/clocks.tcl
+$(BUILD)/eco/clocks.txt: $(BUILD)/eco/eco.odb flow/clocks.tcl flow/report.tcl $(PNR_HOOKS)
 	@echo "clocks: running"
 	@STAGE_IN=$(BUILD)/eco/eco.odb REPORT=$@ $(PNR_RUN) flow/clocks.tcl > $(@D)/clocks.log 2>&1 \
 	  || { tail -20 $(@D)/clocks.log; exit 1; }

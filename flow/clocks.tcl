@@ -3,6 +3,7 @@
 set corners {typical}
 set ::clock_tree_built 1
 source flow/load.tcl
+source flow/report.tcl
 set report_file $::env(REPORT)
 
 # Extract a routed layout, estimate a placed one
@@ -51,5 +52,6 @@ dict for {clock row} $worst {
 }
 close $handle
 report_clock_skew -digits 1 >> $report_file
+report_clock_trees [file rootname $report_file]_trees.txt
 puts "clocks: [join [split [string trimright [read [set handle [open $report_file]]]] \n] {; }]"
 close $handle

@@ -4,7 +4,10 @@ set corners {slow fast typical}
 source flow/load.tcl
 source flow/plan.tcl
 source flow/domains.tcl
+source flow/spares.tcl
+source flow/report.tcl
 set stage_dir $::env(STAGE_DIR)
+check_spares
 
 # Signal layers and barred cells
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -15,22 +18,122 @@ set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* ICG*_ASAP7_75t_* *x1p*_ASAP
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Take the macros off the engine clock
-# The tree builder would give the 14 macros a tree of their own, clocked well ahead of the registers. They are
-# hung on the register tree once it stands.
-set engine_clock [[$block findBTerm eng_clk] getNet]
-set macro_pins {}
-foreach iterm [$engine_clock getITerms] {
-  if {![[[$iterm getInst] getMaster] isBlock]} continue
-  dict lappend macro_pins [$iterm getInst] $iterm
-  $iterm disconnect
+# Move each macro's clock gate beside its clock pin
+# A macro clock pin loads its gate with 25 fF, more than a whole leaf of registers, so the gate stands beside the
+# pin as the largest ICG: the synthesized ICGx4 gives the pin 90 ps of slew at the slow corner, and ICGx8DC about
+# 50. The tree builder takes the gate's clock input as a sink and balances the branch behind it against the
+# registers, so the macro is clocked with the registers around it.
+set macro_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![regexp {clk$} [[$iterm getMTerm] getName]] || $net eq "NULL"} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || ![is_clock_gate $driver] || [llength [$net getITerms]] != 2} {
+      error "cts: [$inst getName]/[[$iterm getMTerm] getName] has no clock gate of its own"
+    }
+    $driver swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set width [[$driver getMaster] getWidth]
+    $driver setLocation [expr {[$inst getOrient] eq "MY" ? $x + $dbu : $x - $dbu - $width}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]
+    $driver setPlacementStatus PLACED
+    dict set macro_gates $driver 1
+  }
 }
-puts "cts: [llength [concat {*}[dict values $macro_pins]]] clock pins of [dict size $macro_pins] macros taken off eng_clk"
+puts "cts: [dict size $macro_gates] macro clock gates moved beside their pins"
 
-# Build both trees
+# Place each root gate under its clock pin
+# A gate fed straight from a clock port that feeds further gates takes the place of the tree's root buffer, so the
+# gated tree starts where the free-running one does. Below the north pins it stands under the island.
+set root_gates {}
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} continue
+  set net [[$inst findITerm CLK] getNet]
+  set output [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL" || $output eq "NULL" || [llength [$net getBTerms]] == 0} continue
+  set feeds_gates 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [is_clock_gate [$iterm getInst]]} { set feeds_gates 1 }
+  }
+  if {!$feeds_gates} continue
+  set pin [lindex [$net getBTerms] 0]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - round($row_height * $dbu))}]
+  if {$y > round($island_y0 * $dbu)} {
+    set y [expr {round(($island_y0 - 3 * $row_height) * $dbu)}]
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict set root_gates $inst 1
+  puts "cts: root gate [$inst getName] placed under [$pin getName]"
+}
+
+# Move every other gate to the centre of its sinks
+# Placement leaves a gate near the logic of its enable, up to 100 um from its registers, and the tree builder then
+# grows a trunk from there. At the centre the gate stands where the tree would branch. Gates that feed gates move
+# after those, so that they take the new places into account.
+proc gate_level {inst} {
+  set driver ""
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [is_clock_gate [$iterm getInst]]} { set driver [$iterm getInst] }
+    }
+  }
+  expr {$driver eq "" ? 0 : [gate_level $driver] + 1}
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst] && ![dict exists $root_gates $inst] && ![dict exists $macro_gates $inst]} {
+    lappend gates [list [gate_level $inst] $inst]
+  }
+}
+set moved 0
+foreach entry [lsort -integer -decreasing -index 0 $gates] {
+  set inst [lindex $entry 1]
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} continue
+  $inst setLocation [expr {round([::tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([::tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "cts: $moved gates moved to the centre of their sinks"
+
+# Give every gate with more than 64 sinks the strongest ICG
+# Behind a weak gate the tree builder adds a root buffer, a stage more on every branch below. ICGx8DC drives the
+# first level itself, which took 35 ps off the insertion delay here.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst] || [dict exists $macro_gates $inst]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL" || [llength [$output getITerms]] <= 65} continue
+  $inst swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+  incr upsized
+}
+puts "cts: $upsized gates with more than 64 sinks made ICGx8DC"
+detailed_placement
+
+# Build the trees
 # LVT buffers keep the insertion delay short, and BUFx12 drives the trunks. Skew is bounded at 25 ps, so the
 # builder does not trade it for slack, and the sink slew at the slow corner is held to the 60 ps that sign-off
-# allows at the typical one.
+# allows at the typical one. The builder balances the branches behind the clock gates against the rest of each tree.
 source $::env(PNR_HOOKS)
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
@@ -38,54 +141,6 @@ clock_tree_synthesis \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
   {*}[clock_tree_limits 25 60]
-
-# Find the leaf buffers of the engine tree
-set leaves {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set group [$inst getGroup]
-  if {![$master isSequential] || [$master isBlock]} continue
-  if {$group ne "NULL" && [string match ao_* [$group getName]]} continue
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-  foreach driver [[$clock_pin getNet] getITerms] {
-    if {[$driver isOutputSignal]} { dict set leaves [$driver getInst] 1 }
-  }
-}
-
-# Hang each macro on a buffer beside its nearest leaf buffer
-# The new buffer shares the leaf's input, so the macro's clock arrives with the registers around it. It is a BUFx12,
-# because a macro clock pin loads it with 25 fF, more than a whole leaf of registers.
-set macro_index 0
-dict for {macro pins} $macro_pins {
-  set box [[lindex $pins 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest ""
-  set best 0
-  foreach leaf [dict keys $leaves] {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $leaf
-      set best $distance
-    }
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clock_macro_buffer_$macro_index]
-  foreach iterm [$nearest getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { [$buffer findITerm A] connect [$iterm getNet] }
-  }
-  set net [odb::dbNet_create $block clock_macro_$macro_index]
-  [$buffer findITerm Y] connect $net
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-  set width [[$buffer getMaster] getWidth]
-  $buffer setLocation [expr {[$macro getOrient] eq "MY" ? $x + $dbu : $x - $dbu - $width}] $y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on a buffer beside %s, %.1f um away" [$macro getName] [$nearest getName] [expr {$best / double($dbu)}]]
-  incr macro_index
-}
 
 # Put the new tree cells into their domains and legalize
 global_connect
@@ -99,6 +154,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $stage_dir/skew_before_repair.txt
+report_clock_trees $stage_dir/trees_before_repair.txt
 puts [format "cts: before repair wns %.1f ps, tns %.1f ps, hold %.1f ps" \
   [worst_negative_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
@@ -115,12 +171,14 @@ check_placement -verbose
 global_connect
 connect_always_on
 check_always_on_input eng_rst_n
+check_always_on_input scan_en
+check_spares
 
 # Save
 write_db $stage_dir/cts.odb
 write_def $stage_dir/cts.def
 estimate_parasitics -placement
-source flow/report.tcl
 report_stage cts $stage_dir
 report_clock_skew -digits 1 > $stage_dir/skew.txt
 report_clock_skew -hold -digits 1 >> $stage_dir/skew.txt
+report_clock_trees $stage_dir/trees.txt

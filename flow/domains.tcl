@@ -56,7 +56,19 @@ proc connect_always_on {} {
       incr moved
     }
   }
-  puts "domains: $total cells on VDD_AO, $moved moved there now"
+
+  # Mark every supply connection special
+  # Repair copies a cell's supply connections as plain ones, which global_connect leaves alone. A DEF then lists
+  # them under NETS, where a reader of the supply nets misses them.
+  set marked 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} || [$iterm getNet] eq "NULL" || [$iterm isSpecial]} continue
+      $iterm setSpecial
+      incr marked
+    }
+  }
+  puts "domains: $total cells on VDD_AO, $moved moved there now, $marked supply connections marked special"
   return $total
 }
 

@@ -6,6 +6,7 @@ source flow/load.tcl
 source flow/plan.tcl
 source flow/domains.tcl
 source flow/report.tcl
+source flow/spares.tcl
 set stage_dir $::env(STAGE_DIR)
 set final_dir $::env(FINAL_DIR)
 file mkdir $final_dir
@@ -98,6 +99,7 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 global_connect
 connect_always_on
 check_always_on_input eng_rst_n
+check_always_on_input scan_en
 if {[check_antennas -report_file $stage_dir/antenna.txt] > 0} {
   repair_antennas "" -jumper_only
 }
@@ -108,6 +110,8 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 global_connect
 connect_always_on
 check_placement -verbose
+check_spares
+write_spares $final_dir/spares.txt
 
 # Check the routing against the router's rules
 drt::check_drc -output_file $stage_dir/drc_final.rpt
@@ -125,6 +129,7 @@ write_spef $stage_dir/eco.spef
 read_spef $stage_dir/eco.spef
 read_sdc $::env(SDC)
 report_stage eco $stage_dir
+report_clock_trees $stage_dir/trees.txt
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $stage_dir/limits.txt
 set limit_misses [regexp -all {\(VIOLATED\)} [read [set handle [open $stage_dir/limits.txt]]]]
 close $handle

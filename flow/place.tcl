@@ -3,6 +3,7 @@
 source flow/load.tcl
 source flow/plan.tcl
 source flow/domains.tcl
+source flow/spares.tcl
 set stage_dir $::env(STAGE_DIR)
 
 # Signal layers and barred cells
@@ -101,6 +102,10 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $stage_dir/paths_before_repair.txt
 puts [format "place: before repair wns %.1f ps, tns %.1f ps" [worst_negative_slack -max] [total_negative_slack -max]]
 
+# Add spare groups for metal-only fixes
+# They go in once the logic has its places, so that they land among it, and the legalizer settles them with the rest.
+add_spares 24 4
+
 # Buffer every port and keep the buffers
 # Later repairs would otherwise take out a port buffer that gains no time, and sign-off wants one at every port.
 buffer_ports
@@ -148,6 +153,9 @@ check_placement -verbose
 global_connect
 connect_always_on
 check_always_on_input eng_rst_n
+check_always_on_input scan_en
+check_spares
+write_spares $stage_dir/spares.txt
 
 # Save
 write_db $stage_dir/place.odb

@@ -76,3 +76,68 @@ proc report_stage {stage folder} {
   puts "report: [join [split [string trimright [read [set handle [open $folder/report.txt]]]] \n] {; }]"
   close $handle
 }
+
+# Tell whether a cell is an integrated clock gate
+proc is_clock_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+# Report the insertion delay and skew of each clock tree
+# A tree holds the register clock pins behind one clock gate, or behind a clock port with no gate between, and the
+# macro clock pins form one more. With the slow and fast corners loaded, the latest arrivals come from the slow one
+# and the earliest from the fast one.
+proc report_clock_trees {file} {
+  if {[info commands clock_arrival] eq ""} { source $::env(PNR_HOOKS) }
+  set block [ord::get_db_block]
+  set trees {}
+  foreach clock {eng_clk fab_clk} {
+    set queue [list [list [[$block findBTerm $clock] getNet] "$clock free-running"]]
+    set seen {}
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue item]
+      lassign $item net tree
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[is_clock_gate $inst]} {
+          set output [[$inst findITerm GCLK] getNet]
+          if {$pin eq "CLK" && $output ne "NULL"} { lappend queue [list $output "$clock [$inst getName]"] }
+        } elseif {[$master isBlock]} {
+          if {[regexp {clk$} $pin]} { dict lappend trees "$clock macro clock pins" [sta::db_to_sta_pin $iterm] }
+        } elseif {[$master isSequential]} {
+          if {$pin eq "CLK"} { dict lappend trees $tree [sta::db_to_sta_pin $iterm] }
+        } else {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [list [$output getNet] $tree] }
+          }
+        }
+      }
+    }
+  }
+
+  # Write one row a tree, the largest first
+  set rows {}
+  dict for {tree pins} $trees {
+    set late [lmap pin $pins { clock_arrival $pin max }]
+    set early [lmap pin $pins { clock_arrival $pin min }]
+    set row [list $tree [llength $pins]]
+    foreach values [list $late $early] {
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      lappend row $low [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}] $high \
+        [expr {$high - $low}]
+    }
+    lappend rows $row
+  }
+  set handle [open $file w]
+  puts $handle [format "%-70s %6s  %-27s  %-27s" "" "" "latest arrival (ps)" "earliest arrival (ps)"]
+  puts $handle [format "%-70s %6s  %6s %6s %6s %6s  %6s %6s %6s %6s" tree pins min mean max skew min mean max skew]
+  foreach row [lsort -integer -decreasing -index 1 $rows] {
+    puts $handle [format "%-70s %6d  %6.1f %6.1f %6.1f %6.1f  %6.1f %6.1f %6.1f %6.1f" {*}$row]
+  }
+  close $handle
+}

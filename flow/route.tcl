@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 source flow/load.tcl
 source flow/plan.tcl
 source flow/domains.tcl
+source flow/spares.tcl
 set stage_dir $::env(STAGE_DIR)
 
 # Signal layers and barred cells
@@ -37,6 +38,7 @@ estimate_parasitics -global_routing
 global_connect
 connect_always_on
 check_always_on_input eng_rst_n
+check_always_on_input scan_en
 
 # Record the global route
 write_db $stage_dir/global_route.odb
@@ -58,6 +60,7 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 global_connect
 connect_always_on
 check_placement -verbose
+check_spares
 
 # Save before extraction, which drops the router's patches
 write_db $stage_dir/route.odb

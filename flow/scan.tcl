@@ -30,9 +30,11 @@ foreach inst [$block getInsts] {
 puts "scan: [llength $swapped] flops swapped"
 
 # Find the clock port behind a clock pin
+# The walk goes back through buffers and through clock gates by their clock input, so a gated register counts under
+# the clock of the tree's root.
 proc clock_port {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
@@ -42,10 +44,15 @@ proc clock_port {iterm} {
     }
     if {$driver eq ""} break
     set next "NULL"
-    foreach input [$driver getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        set next [$input getNet]
-        break
+    set clock_input [$driver findITerm CLK]
+    if {$clock_input ne "NULL"} {
+      set next [$clock_input getNet]
+    } else {
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set next [$input getNet]
+          break
+        }
       }
     }
     set net $next
@@ -55,7 +62,8 @@ proc clock_port {iterm} {
 
 # Sort the scan flops by clock and domain
 # The engine's chains shift on eng_clk in VDD_SW and the always-on chains on fab_clk in VDD_AO. Chains never mix the
-# two, so they need no lockup latch.
+# two, so they need no lockup latch. The clock gates pass every edge while scan_en is high, so the gated and the
+# free-running registers of one root shift together.
 set groups {}
 foreach inst $swapped {
   set clock [clock_port [$inst findITerm CLK]]
@@ -82,17 +90,61 @@ proc net_of {object name} {
   return $net
 }
 
-# Drive the always-on scan enables from a buffer in the band
+# Split scan_en into an always-on and a switched branch
+# Clock gates and scan flops of both domains read scan_en, and the always-on ones must see it while VDD_SW is off.
+# A port buffer in the band feeds a buffer there for the always-on loads and one just above the band for the
+# engine's. Both nets up to those buffers are dont-touch, because repair would otherwise build one tree over all
+# loads and name its buffers after the engine, which leaves the band's scan enables behind switched cells.
+proc enable_buffer {name master x y group} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  if {$group ne ""} { [$block findGroup $group] addInst $inst }
+  return $inst
+}
 set scan_enable [net_of [$block findBTerm scan_en] scan_en]
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_en_ao_buffer]
-[$block findGroup ao_band] addInst $buffer
-[$buffer findITerm A] connect $scan_enable
+set always_on_loads {}
+set switched_loads {}
+foreach iterm [$scan_enable getITerms] {
+  set group [[$iterm getInst] getGroup]
+  if {$group ne "NULL" && [string match ao_* [$group getName]]} {
+    lappend always_on_loads $iterm
+  } else {
+    lappend switched_loads $iterm
+  }
+  $iterm disconnect
+}
+set pin_box [[$block findBTerm scan_en] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set port_buffer [enable_buffer scan_en_port_buffer BUFx4_ASAP7_75t_R $pin_x [expr {$band_y0 + $row_height}] ao_band]
+set always_on_buffer [enable_buffer scan_en_ao_buffer BUFx4_ASAP7_75t_R [expr {$pin_x + 1.0}] \
+  [expr {$band_y0 + $row_height}] ao_band]
+set core_buffer [enable_buffer scan_en_core_buffer BUFx4_ASAP7_75t_R $pin_x [expr {$band_y1 + $row_height}] ""]
+[$port_buffer findITerm A] connect $scan_enable
+set port_net [odb::dbNet_create $block scan_en_buffered]
+[$port_buffer findITerm Y] connect $port_net
+[$always_on_buffer findITerm A] connect $port_net
+[$core_buffer findITerm A] connect $port_net
 set scan_enable_ao [odb::dbNet_create $block scan_en_ao]
-[$buffer findITerm Y] connect $scan_enable_ao
+[$always_on_buffer findITerm Y] connect $scan_enable_ao
+set scan_enable_sw [odb::dbNet_create $block scan_en_sw]
+[$core_buffer findITerm Y] connect $scan_enable_sw
+foreach iterm $always_on_loads {
+  $iterm connect $scan_enable_ao
+}
+foreach iterm $switched_loads {
+  $iterm connect $scan_enable_sw
+}
+foreach object [list $scan_enable $port_net $port_buffer] {
+  $object setDoNotTouch 1
+}
+puts "scan: scan_en split into [llength $always_on_loads] always-on and [llength $switched_loads] switched loads"
 
 # Connect the scan enables
 foreach inst [dict get $groups "eng_clk sw"] {
-  [$inst findITerm SE] connect $scan_enable
+  [$inst findITerm SE] connect $scan_enable_sw
 }
 foreach inst [dict get $groups "fab_clk ao"] {
   [$inst findITerm SE] connect $scan_enable_ao
@@ -198,28 +250,40 @@ puts "scan: first placement done"
 
 # Order one chain through its flops
 # The chain runs north through the west half of its stripe and back south through the east half, snaking across
-# bins 3 um tall, so that it starts and ends near the scan pins in the south.
+# bins 3 um tall, so that it starts and ends near the scan pins in the south. The flops of one clock net stay
+# together, in the order of their centre along that path, because neighbours on different gated branches differ
+# in clock arrival by more than a shift path's delay, and each such pair would need hold buffers.
 proc order_chain {members} {
-  set points {}
-  foreach inst $members {
-    lassign [$inst getLocation] x y
-    lappend points [list $inst $x $y]
-  }
-  set xs [lsort -integer [lmap point $points { lindex $point 1 }]]
+  set xs [lsort -integer [lmap inst $members { lindex [$inst getLocation] 0 }]]
   set middle [lindex $xs [expr {[llength $xs] / 2}]]
   set bin [expr {3 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-  set keyed {}
-  foreach point $points {
-    lassign $point inst x y
+  set path_key [list apply {{middle bin x y} {
     set row [expr {$y / $bin}]
     if {$x < $middle} {
-      set key [list 0 $row [expr {$row % 2 ? -$x : $x}]]
-    } else {
-      set key [list 1 [expr {-$row}] [expr {$row % 2 ? $x : -$x}]]
+      return [list 0 $row [expr {$row % 2 ? -$x : $x}]]
     }
-    lappend keyed [list {*}$key $inst]
+    return [list 1 [expr {-$row}] [expr {$row % 2 ? $x : -$x}]]
+  }} $middle $bin]
+  set by_clock {}
+  foreach inst $members {
+    dict lappend by_clock [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  set ordered [lmap entry [lsort -command compare_keys $keyed] { lindex $entry 3 }]
+  set groups {}
+  dict for {clock flops} $by_clock {
+    set keyed {}
+    set sum_x 0
+    set sum_y 0
+    foreach inst $flops {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend keyed [list {*}[{*}$path_key $x $y] $inst]
+    }
+    set count [llength $flops]
+    set centre [{*}$path_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    lappend groups [list {*}$centre [lmap entry [lsort -command compare_keys $keyed] { lindex $entry 3 }]]
+  }
+  set ordered [concat {*}[lmap group [lsort -command compare_keys $groups] { lindex $group 3 }]]
 
   # Move a synchronizer's first stage off the end of the chain
   set last [expr {[llength $ordered] - 1}]

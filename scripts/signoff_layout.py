@@ -121,7 +121,8 @@ def check_slews(mode, slews, reads, limits, figures):
                             f"clock pins of {registers:.0f} and {macro_clocks:.0f}")
     if not problems:
         say(f"{mode}: the trees reach all {registers:.0f} registers and {macro_clocks:.0f} macro clock pins "
-            f"at every corner")
+            f"at every corner, through {figures.get('clock_gates', 0):.0f} clock gates; "
+            f"{figures.get('spare_registers', 0):.0f} spare flops have no clock")
     worst = {}
     for clock, corner, kind, master, port, pin, slew in slews:
         limit = limits[corner].get((master, port))

@@ -36,9 +36,12 @@ proc elapsed {} { return "[expr {[clock seconds] - $::start}] s" }
 puts "signoff_layout: $mode $corner: read $::env(DEF)"
 
 # Sum cells, taps and macros, and count the clock pins that the trees must reach
+# Clock gates are part of the trees. A spare flop has its clock tied off, so no tree reaches it.
 set cells 0
 set slvt 0
 set registers 0
+set clock_gates 0
+set spare_registers 0
 set macro_clocks 0
 set cell_area 0.0
 set tap_area 0.0
@@ -56,7 +59,18 @@ foreach inst [$block getInsts] {
     incr cells
     set cell_area [expr {$cell_area + $area}]
     if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
-    if {[$master isSequential]} { incr registers }
+    if {[string match ICG* $name]} {
+      incr clock_gates
+    } elseif {[$master isSequential]} {
+      set clock_net [[$inst findITerm CLK] getNet]
+      set tied 0
+      if {$clock_net ne "NULL"} {
+        foreach iterm [$clock_net getITerms] {
+          if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+        }
+      }
+      if {$tied} { incr spare_registers } else { incr registers }
+    }
   }
 }
 set core [$block getCoreArea]
@@ -64,6 +78,8 @@ set die [$block getDieArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 puts $report [format "figure cells %d" $cells]
 puts $report [format "figure registers %d" $registers]
+puts $report [format "figure clock_gates %d" $clock_gates]
+puts $report [format "figure spare_registers %d" $spare_registers]
 puts $report [format "figure macro_clock_pins %d" $macro_clocks]
 puts $report [format "figure slvt_cells %d" $slvt]
 puts $report [format "figure cell_area_um2 %.1f" $cell_area]
@@ -88,7 +104,7 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 puts "signoff_layout: $mode $corner: read constraints/$mode.sdc at [elapsed]"
 
-# Walk a clock tree from its port through buffers, inverters and any other gates
+# Walk a clock tree from its port through buffers, inverters, clock gates and any other gates
 # Each pin is kept with its kind: tree for the pins of the tree's cells, sink for register and macro clock pins, and
 # load for any other pin of a register on a clock net.
 proc walk_tree {clock} {
@@ -108,6 +124,9 @@ proc walk_tree {clock} {
       set name [string map {\\ {}} "[$inst getName]/$port"]
       if {[$iterm isOutputSignal]} {
         set kind tree
+      } elseif {[string match ICG* [$master getName]] && $port eq "CLK"} {
+        set kind tree
+        if {[[$inst findITerm GCLK] getNet] ne "NULL"} { lappend nets [[$inst findITerm GCLK] getNet] }
       } elseif {[$master isBlock] || ([$master isSequential] && [[$iterm getMTerm] getSigType] eq "CLOCK")} {
         set kind sink
       } elseif {![$master isSequential]} {

@@ -13,6 +13,7 @@ ENGINE_CHAINS = 14
 SCAN_FLOP = re.compile(r"^SDFH")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTING = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
 CLAMP = re.compile(r"u_scan_out_clamp\.g_bit\[\d+\]\.u_and$")
 ISOLATION = re.compile(r"^u_aon/u_power_control\.isolation\$")
 HERE = Path(__file__).resolve().parent
@@ -54,12 +55,19 @@ def successors(netlist, net):
 
 
 def source_port(netlist, net):
-    """Follow a net back through buffers and inverters to the port that drives it."""
+    """Follow a net back through buffers, inverters and clock gates to the port that drives it."""
     inversions = 0
     for _ in range(64):
         if net in netlist.ports and netlist.ports[net] == "input":
             return net, inversions
         driver = netlist.drivers.get(net)
+        if driver is not None and CLOCK_GATE.match(driver[0].master):
+            # A clock gate passes its clock while scan_en, its test enable, is 1
+            enable, enable_inversions = source_port(netlist, driver[0].pins.get("SE", ""))
+            if enable != "scan_en" or enable_inversions % 2:
+                return None, inversions
+            net = driver[0].pins["CLK"]
+            continue
         if driver is None or not PASS_THROUGH.match(driver[0].master):
             return None, inversions
         if INVERTING.match(driver[0].master):
