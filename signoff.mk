@@ -16,10 +16,11 @@ IR_LIMIT_PCT      = 3.0
 FAULTS            = $(BUILD)/own/faults
 SIGNOFF_STEPS     = signoff-scan signoff-reset signoff-layout signoff-power signoff-ir signoff-views \
                     handoff-sdc-check pin-table-check exceptions netsim-bist netsim-power signoff-ports netsim-ports \
-                    power-figures
+                    signoff-codes footprint-check power-figures
 FAULT_STEPS       = fault-scan-chain fault-scan-isolation fault-reset fault-layout fault-power fault-ir fault-views \
                     fault-views-cover fault-views-related fault-views-arc handoff-sdc-fault pin-table-fault \
-                    exceptions-fault fault-irmap netsim-faults fault-ports fault-ports-wake power-figures-faults
+                    exceptions-fault fault-irmap netsim-faults fault-ports fault-ports-wake \
+                    fault-ports-hold fault-codes fault-footprint power-figures-faults
 
 .PHONY: signoff-scripts signoff-scripts-faults signoff-layout-session $(SIGNOFF_STEPS) $(FAULT_STEPS)
 
@@ -202,7 +203,7 @@ doc/layout.png: $(BUILD)/eco/eco.png scripts/shrink_picture.py
 # Stream ports while the engine idles with a token held or a beat offered, on the RTL and the final netlist
 PORTS_OUT = $(SIGNOFF_OUT)/ports
 
-.PHONY: signoff-ports netsim-ports fault-ports fault-ports-wake
+.PHONY: signoff-ports netsim-ports fault-ports fault-ports-wake fault-ports-hold
 
 signoff-ports:
 	@python3 scripts/signoff_ports.py --filelist $(SIGNOFF_FILELIST) --out $(PORTS_OUT)/rtl
@@ -234,3 +235,50 @@ fault-ports-wake:
 	@! cmp -s rtl/control/engine_control.sv $(FAULTS)/ports-wake/engine_control.sv || { echo "fault-ports-wake: no snapshot term to take out"; exit 1; }
 	@sed 's#^rtl/control/engine_control.sv$$#$(FAULTS)/ports-wake/engine_control.sv#' $(FILELIST) > $(FAULTS)/ports-wake/files.f
 	$(call signoff_must_fail,ports-wake,signoff-ports SIGNOFF_FILELIST=$(FAULTS)/ports-wake/files.f,SNAPSHOT while idle: STATUS)
+
+# Analysis hold never set, so that the next analysis pass takes its first beat before the match pass has issued its
+# last pixel and then waits with it
+fault-ports-hold:
+	@mkdir -p $(FAULTS)/ports-hold
+	@sed "s/^      analysis_hold <= analysis_hold_next;/      analysis_hold <= 1'b0;/" rtl/front/pixel_input.sv > $(FAULTS)/ports-hold/pixel_input.sv
+	@! cmp -s rtl/front/pixel_input.sv $(FAULTS)/ports-hold/pixel_input.sv || { echo "fault-ports-hold: no analysis hold to take out"; exit 1; }
+	@sed 's#^rtl/front/pixel_input.sv$$#$(FAULTS)/ports-hold/pixel_input.sv#' $(FILELIST) > $(FAULTS)/ports-hold/files.f
+	$(call signoff_must_fail,ports-hold,signoff-ports SIGNOFF_FILELIST=$(FAULTS)/ports-hold/files.f,analysis beat [0-9]+ of stripe [0-9]+ taken)
+
+# Code lengths of a noise image whose green biased total passes 2^14 while the literal totals stay below it
+CODES_OUT = $(SIGNOFF_OUT)/codes
+
+.PHONY: signoff-codes fault-codes
+
+signoff-codes:
+	@python3 scripts/signoff_codes.py --out $(CODES_OUT)
+	$(call signoff_logged,$(CODES_OUT)/sim.log,$(call sim_rtl,$(SIGNOFF_FILELIST),$(wildcard sim/macros/*.v sim/cells/*.v) \
+	  scripts/signoff_codes_tb.sv,signoff_codes_tb) +case=$(CODES_OUT)/noise_bias,^(codes:|CODES |ERROR))
+	@grep -q '^CODES PASS$$' $(CODES_OUT)/sim.log
+
+# Bias of the red alphabet taken one prepare step early, from the green alphabet's biased total
+fault-codes:
+	@mkdir -p $(FAULTS)/codes
+	@sed "/u_bias_gate/,/);/ s/prepare_step == 4'd1/prepare_step == (a == 1 ? 4'd0 : 4'd1)/" rtl/back/code_builder.sv > $(FAULTS)/codes/code_builder.sv
+	@! cmp -s rtl/back/code_builder.sv $(FAULTS)/codes/code_builder.sv || { echo "fault-codes: no bias enable to move"; exit 1; }
+	@sed 's#^rtl/back/code_builder.sv$$#$(FAULTS)/codes/code_builder.sv#' $(FILELIST) > $(FAULTS)/codes/files.f
+	$(call signoff_must_fail,codes,signoff-codes SIGNOFF_FILELIST=$(FAULTS)/codes/files.f,code lengths of the red alphabet)
+
+# Footprint against release 1.0: die, rows, macros, pins, rail wiring, bumps and the abstract
+FOOTPRINT_REFERENCE = runs/footprint_release_1_0.txt
+FOOTPRINT_ALLOW     = runs/footprint_allowances.toml
+
+.PHONY: footprint-check fault-footprint
+
+footprint-check:
+	@python3 scripts/check_footprint.py summary --def $(SIGNOFF_DEF) --bumps $(SIGNOFF_BUMPS) --lef $(SIGNOFF_LEF) \
+	  --out $(SIGNOFF_OUT)/footprint/summary.txt
+	@python3 scripts/check_footprint.py compare $(SIGNOFF_OUT)/footprint/summary.txt $(FOOTPRINT_REFERENCE) \
+	  --allow $(FOOTPRINT_ALLOW) --out $(SIGNOFF_OUT)/footprint/differences.txt
+
+# tok_tvalid moved 0.144 um along the south edge in a copy of the final DEF, whose unit is 1 nm
+fault-footprint:
+	@mkdir -p $(FAULTS)/footprint
+	@awk '/^    - tok_tvalid /{pin=1} pin && /\+ (PLACED|FIXED) \(/{$$4 += 144; pin=0} {print}' $(SIGNOFF_DEF) > $(FAULTS)/footprint/$(TOP).def
+	@! cmp -s $(SIGNOFF_DEF) $(FAULTS)/footprint/$(TOP).def || { echo "fault-footprint: no tok_tvalid pin to move"; exit 1; }
+	$(call signoff_must_fail,footprint,footprint-check SIGNOFF_DEF=$(FAULTS)/footprint/$(TOP).def,changed: pin tok_tvalid)

@@ -259,6 +259,21 @@ module signoff_ports_tb;
   int     hold_count = 0;
   int     hold_transfers = 0;
 
+  // Analysis beat spacing, judged only while the source has offered every beat of the pass at once
+  int     pass_index = 0;
+  int     pass_beat = 0;
+  bit     pass_steady = 1'b0;
+  longint pass_beat_cycle = 0;
+  int     spacing_checked = 0;
+  int     spacing_after_match = 0;
+
+  function automatic int pass_beats(input int image, input int pass);
+    int rows;
+    rows = image_height[image] - 32 * (pass / 2);
+    if (rows > 32) rows = 32;
+    return (image_width[image] * rows + 3) / 4;
+  endfunction
+
   always @(negedge eng_clk) begin
     cycle++;
     root_closed = root_gated && root_edges == root_edges_seen;
@@ -279,10 +294,31 @@ module signoff_ports_tb;
       // Pixel port open only from START to the last beat of the image
       if (pix_tready && !pix_open)
         error($sformatf("pix_tready is 1 outside an image (beat %0d offered: %0d)", beat_next, pix_tvalid));
+      if (pix_open && pass_index % 2 == 0 && pass_beat > 0 && !pix_tvalid) pass_steady = 1'b0;
       if (pix_tvalid && pix_tready && pix_open) begin
         if ({pix_tuser, pix_tlast, pix_tdata} !== beats[beat_next][129:0])
           error($sformatf("beat %0d transferred with other data than the source offered", beat_next));
         beat_transfers[pix_image]++;
+
+        // Analysis pass: the first two beats back to back, then one every four cycles
+        if (pass_index % 2 == 0) begin
+          if (pass_beat == 0) begin
+            pass_steady = 1'b1;
+          end else if (pass_steady) begin
+            spacing_checked++;
+            if (pass_index > 0) spacing_after_match++;
+            if (cycle - pass_beat_cycle != (pass_beat == 1 ? 1 : 4))
+              error($sformatf("image %0d: analysis beat %0d of stripe %0d taken %0d cycles after the one before, expected %0d",
+                              pix_image, pass_beat, pass_index / 2, cycle - pass_beat_cycle, pass_beat == 1 ? 1 : 4));
+          end
+          pass_beat_cycle = cycle;
+        end
+        pass_beat++;
+        if (pass_beat == pass_beats(pix_image, pass_index)) begin
+          pass_index++;
+          pass_beat = 0;
+        end
+
         beat_next++;
         beat_taken = 1'b1;
         if (beat_next == beat_base[pix_image + 1]) pix_open = 1'b0;
@@ -455,6 +491,8 @@ module signoff_ports_tb;
     beat_transfers[image] = 0;
     token_transfers[image] = 0;
     end_token_cycle = -1;
+    pass_index = 0;
+    pass_beat = 0;
     write_register(REG_CONTROL, CTRL_START);
     pix_open = 1'b1;
     tok_expect = 1'b1;
@@ -664,6 +702,9 @@ module signoff_ports_tb;
     // Judge
     idle(50);
     if (tok_tvalid || pix_tready) error("a stream port is still active at the end");
+    $display("ports: analysis beat spacing checked on %0d beats, %0d of them after a match pass", spacing_checked,
+             spacing_after_match);
+    if (spacing_after_match == 0) error("no analysis pass after a match pass was offered steadily enough to check");
     if (root_gated) begin
       $display("ports: root gate closed with a token waiting in %0d cycles, with a beat waiting in %0d",
                token_wait_closed, beat_wait_closed);
