@@ -104,13 +104,10 @@ module ahb_regs #(
 
   logic        width_write;
   logic        height_write;
-  logic        start_write;
-  logic        bist_write;
   logic        width_clk;
   logic        height_clk;
   logic        start_clk;
   logic        bist_fail_clk;
-  logic        counter_clk;
 
   // Take the address phase
   assign address_phase = ahb_hsel && ahb_hready && ahb_htrans[1];
@@ -316,12 +313,12 @@ module ahb_regs #(
   // The copy changes only with an accepted START and stays stable until the
   // next one, so the engine can capture it when the toggle arrives. Acceptance
   // depends on the size check, which is too deep for a gate enable, so the
-  // gate opens on every START write and the accept condition stays a mux.
-  assign start_write = control_write && ahb_hwdata[0];
-
+  // gate opens on every CONTROL write and the accept condition stays a mux.
+  // The write data bit stays out of the enable, because a port that reaches a
+  // gate enable directly is timed differently in the block's timing model.
   clock_gate u_start_gate (
     .clk         (clk),
-    .enable      (start_write || !rst_n),
+    .enable      (control_write || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (start_clk)
   );
@@ -337,12 +334,10 @@ module ahb_regs #(
   end
 
   // Keep the BIST result
-  // The gate opens on every BIST_START write for the same reason.
-  assign bist_write = control_write && ahb_hwdata[1];
-
+  // The gate opens on every CONTROL write for the same reasons.
   clock_gate u_bist_fail_gate (
     .clk         (clk),
-    .enable      (bist_write || (bist_done_event && bist_busy) || !rst_n),
+    .enable      (control_write || (bist_done_event && bist_busy) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (bist_fail_clk)
   );
@@ -373,20 +368,18 @@ module ahb_regs #(
     endcase
   end
 
-  clock_gate u_counter_gate (
-    .clk         (clk),
-    .enable      (address_phase || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (counter_clk)
-  );
-
-  always_ff @(posedge counter_clk) begin
+  // Keep the capture on the free-running clock
+  // Its load condition comes straight from the AHB pins, too late for a gate
+  // enable.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       counter_data <= '0;
-    end else if (snapshot_valid && engine_on && !ahb_hwrite) begin
-      counter_data <= counter_select;
-    end else begin
-      counter_data <= 32'd0;
+    end else if (address_phase) begin
+      if (snapshot_valid && engine_on && !ahb_hwrite) begin
+        counter_data <= counter_select;
+      end else begin
+        counter_data <= 32'd0;
+      end
     end
   end
 

@@ -214,25 +214,14 @@ module pixel_input (
   end
 
   // Hold beats in two slots
-  // The free slot samples the bus on every cycle that pix_tready is high, so
-  // pix_tvalid steers only the slot pointers and no clock enable. A sample
-  // taken without a transfer is never read.
-  for (genvar k = 0; k < 2; k++) begin : g_slot
-    logic         slot_clk;
-    logic [127:0] beat;
-
-    clock_gate u_slot_gate (
-      .clk         (port_clk),
-      .enable      ((pix_tready && write_slot == 1'(k)) || reset_window),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      beat <= green_beat;
+  // The free slot samples the bus on every cycle, so pix_tvalid steers only
+  // the slot pointers and not the enables of 128 registers. The slots stay on
+  // the free-running clock without a gate of their own, as every stream port
+  // register does.
+  always_ff @(posedge port_clk) begin
+    if (slot_count != 2'd2) begin
+      slot_data[write_slot] <= green_beat;
     end
-
-    assign slot_data[k] = beat;
   end
 
   assign slot_pop        = issue && (lane == 2'd3 || pass_last);
