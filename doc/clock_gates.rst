@@ -1,21 +1,20 @@
-.. Written by make gate-table from commit 7183bf6, with the +test=peak and +test=photo runs
+.. Written by make gate-table from commit f22ea00, with the +test=peak and +test=photo runs
 .. of tb/match_engine_tb.sv (seed 1) on the RTL. Edit scripts/gate_table.py rather than this file.
 
 Clock gates
 ===========
 
-The block has 160 clock gates, each an instance of ``clock_gate``, which holds
+The block has 157 clock gates, each an instance of ``clock_gate``, which holds
 the kit's integrated clock gate with ``scan_en`` as its test enable. The tables
 below give, for every gate, the clock that it takes, the registers or macro
 clock pin that it drives, its enable as written in the RTL, and the share of
 its input clock's rising edges that it passed on the peak and photo workloads.
 
-Sinks are counted on the elaborated RTL, so they can include register bits that
-synthesis removes because nothing reads them or they never change. A register
-counts once for each bit, and only at the gate that drives its clock pin
-directly or through buffers, so the registers behind an inner gate count at the
-inner gate alone. An array of gates that differ only in their index takes one
-row, with the sinks of each gate and the range of their shares.
+Sinks are counted in the synthesized netlist. A register counts once for each
+bit, and only at the gate that drives its clock pin directly or through
+buffers, so the registers behind an inner gate count at the inner gate alone.
+An array of gates that differ only in their index takes one row, with the sinks
+of each gate and the range of their shares.
 
 The counts cover every rising edge of the domain's free-running clock
 (``eng_clk`` in the switched domain, ``fab_clk`` in the always-on domain) from
@@ -49,7 +48,7 @@ the reset window counter and the stream port registers.
      - open on photo
    * - ``u_core.u_engine_gate`` in ``core``
      - ``eng_clk``
-     - 3,100 registers and 57 gates
+     - 2,905 registers and 57 gates
      - ``engine_enable = control_clock_request || bist_clock_request || front_clock_request || search_clock_request || back_clock_request || reset_window``
      - 99.5 %
      - 99.8 %
@@ -204,13 +203,13 @@ they work.
      - open on photo
    * - ``u_core.u_back_end.u_builder_gate`` in ``back_end``
      - ``u_core.u_engine_gate``
-     - 463 registers and 14 gates
+     - 461 registers and 14 gates
      - ``finishing || scratch_active || reset_window``
      - 4.8 %
      - 2.6 %
    * - ``u_core.u_front_end.u_analysis_gate`` in ``front_end``
      - ``u_core.u_engine_gate``
-     - 556 registers and 41 gates
+     - 513 registers and 41 gates
      - ``analysis_pass || reset_window``
      - 25.9 %
      - 27.5 %
@@ -222,7 +221,7 @@ they work.
      - 0 %
    * - ``u_core.u_search.u_search_gate`` in ``search``
      - ``u_core.u_engine_gate``
-     - 2,528 registers and 40 gates
+     - 2,233 registers and 40 gates
      - ``awake || reset_window``
      - 70.0 %
      - 69.8 %
@@ -251,7 +250,7 @@ needs no hold multiplexer.
      - 0.1 %
    * - ``u_core.u_back_end.u_code_builder.g_alphabet[0:4].u_total_gate`` in ``code_builder``, 5 gates
      - ``u_core.u_back_end.u_builder_gate``
-     - 27 registers per gate
+     - 26 registers per gate
      - ``(state == PREPARE && prepare_step == 4'd10 && prepare_alphabet == 3'(a)) || reset_window``
      - 0.1 %
      - 0.1 %
@@ -323,7 +322,7 @@ needs no hold multiplexer.
      - < 0.1 %
    * - ``u_core.u_front_end.u_config_gate`` in ``front_end``
      - ``u_core.u_engine_gate``
-     - 68 registers
+     - 67 registers
      - ``image_start || reset_window``
      - < 0.1 %
      - < 0.1 %
@@ -333,12 +332,6 @@ needs no hold multiplexer.
      - ``accumulate_s8 || reset_window``
      - 97.4 %
      - 97.4 %
-   * - ``u_core.u_front_end.u_pixel_input.g_slot[0:1].u_slot_gate`` in ``pixel_input``, 2 gates
-     - ``eng_clk``
-     - 128 registers per gate
-     - ``(pix_tready && write_slot == 1'(k)) || reset_window``
-     - 6.3 %
-     - 6.7 to 7.3 %
    * - ``u_core.u_front_end.u_pixel_input.u_final_gate`` in ``pixel_input``
      - ``u_core.u_engine_gate``
      - 13 registers
@@ -347,7 +340,7 @@ needs no hold multiplexer.
      - < 0.1 %
    * - ``u_core.u_front_end.u_pixel_input.u_setup_gate`` in ``pixel_input``
      - ``u_core.u_engine_gate``
-     - 38 registers
+     - 36 registers
      - ``image_start || setup_step < 3'd6 || reset_window``
      - < 0.1 %
      - < 0.1 %
@@ -371,7 +364,7 @@ needs no hold multiplexer.
      - 0.2 %
    * - ``u_core.u_front_end.u_row_buffer.u_held_gate`` in ``row_buffer``
      - ``u_core.u_engine_gate``
-     - 128 registers
+     - 96 registers
      - ``(valid_s1 && fresh) || reset_window``
      - 13.0 %
      - 13.6 %
@@ -401,7 +394,7 @@ needs no hold multiplexer.
      - 5.4 %
    * - ``u_core.u_front_end.u_tile_analysis.u_segment_gate`` in ``tile_analysis``
      - ``u_core.u_front_end.u_analysis_gate``
-     - 144 registers
+     - 126 registers
      - ``accumulate_s6 || reset_window``
      - 97.4 %
      - 97.4 %
@@ -419,7 +412,7 @@ needs no hold multiplexer.
      - 0.1 %
    * - ``u_core.u_front_end.u_tile_select.u_chosen_gate`` in ``tile_select``
      - ``u_core.u_front_end.u_analysis_gate``
-     - 32 registers
+     - 28 registers
      - ``state == FINISH || reset_window``
      - 0.1 %
      - 0.1 %
@@ -467,7 +460,7 @@ needs no hold multiplexer.
      - 38.4 %
    * - ``u_core.u_search.u_hash_insert.u_inserted_gate`` in ``hash_insert``
      - ``u_core.u_search.u_search_gate``
-     - 13 registers
+     - 5 registers
      - ``read_valid || image_start || reset_window``
      - 36.1 %
      - 38.4 %
@@ -479,7 +472,7 @@ needs no hold multiplexer.
      - 38.4 %
    * - ``u_core.u_search.u_hash_insert.u_read_gate`` in ``hash_insert``
      - ``u_core.u_search.u_search_gate``
-     - 21 registers
+     - 20 registers
      - ``insert || reset_window``
      - 36.1 %
      - 38.4 %
@@ -539,15 +532,9 @@ their register and stay open while the synchronized fabric reset is asserted.
    * - ``u_aon.u_ahb_regs.u_bist_fail_gate`` in ``ahb_regs``
      - ``fab_clk``
      - 14 registers
-     - ``bist_write || (bist_done_event && bist_busy) || !rst_n``
-     - 0 %
-     - 0 %
-   * - ``u_aon.u_ahb_regs.u_counter_gate`` in ``ahb_regs``
-     - ``fab_clk``
-     - 32 registers
-     - ``address_phase || !rst_n``
-     - 0.7 %
-     - 0.6 %
+     - ``control_write || (bist_done_event && bist_busy) || !rst_n``
+     - < 0.1 %
+     - < 0.1 %
    * - ``u_aon.u_ahb_regs.u_height_gate`` in ``ahb_regs``
      - ``fab_clk``
      - 21 registers
@@ -557,7 +544,7 @@ their register and stay open while the synchronized fabric reset is asserted.
    * - ``u_aon.u_ahb_regs.u_start_gate`` in ``ahb_regs``
      - ``fab_clk``
      - 32 registers
-     - ``start_write || !rst_n``
+     - ``control_write || !rst_n``
      - < 0.1 %
      - < 0.1 %
    * - ``u_aon.u_ahb_regs.u_width_gate`` in ``ahb_regs``

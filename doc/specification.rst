@@ -514,12 +514,13 @@ Unit gates
     always-on side reads them.
 
 Bank gates
-    A bank of eight or more registers that loads under one enable (queue and
-    skid entries, accumulators, the parameter file, size and snapshot
-    captures, counters) has its own gate on that enable and no hold
-    multiplexer. On ``VDD_AO``, the AHB configuration banks are gated on
-    their writes. Banks whose enable is deep logic late in the cycle, or that
-    load in most cycles, are not gated.
+    A bank of eight or more registers that loads under one enable (queue
+    entries, accumulators, the parameter file, size and snapshot captures,
+    counters) has its own gate on that enable and no hold multiplexer. On
+    ``VDD_AO``, the AHB configuration banks are gated on their writes. Banks
+    whose enable is deep logic late in the cycle, or comes from the pins, or
+    that load in most cycles, are not gated, and neither are the stream skid
+    buffers.
 
 :doc:`clock_gates` lists every gate with its sinks, its enable and the share
 of cycles it is open on the peak and photo workloads.
