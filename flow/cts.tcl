@@ -172,6 +172,7 @@ global_connect
 connect_always_on
 check_always_on_input eng_rst_n
 check_always_on_input scan_en
+check_always_on_input test_mode
 check_spares
 
 # Save

@@ -100,6 +100,7 @@ global_connect
 connect_always_on
 check_always_on_input eng_rst_n
 check_always_on_input scan_en
+check_always_on_input test_mode
 if {[check_antennas -report_file $stage_dir/antenna.txt] > 0} {
   repair_antennas "" -jumper_only
 }

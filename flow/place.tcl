@@ -73,6 +73,40 @@ foreach object [concat $pin_net $island_net $trunk_net $band_net $reset_buffers]
 }
 puts "place: eng_rst_n split into [llength $always_on_loads] always-on and [llength $switched_loads] switched loads"
 
+# Split test_mode into an always-on and a switched branch
+# Its always-on loads force isolation off and bypass the fabric reset synchronizer, so they must see the pin while
+# VDD_SW is off. A port buffer that the placer pulls up towards the engine's loads would stand on VDD_SW above the
+# band, so the port buffer and the always-on branch are placed in the band and kept from later repairs.
+set pin_net [[$block findBTerm test_mode] getNet]
+set always_on_loads {}
+set switched_loads {}
+foreach iterm [$pin_net getITerms] {
+  set group [[$iterm getInst] getGroup]
+  if {$group ne "NULL" && [string match ao_* [$group getName]]} {
+    lappend always_on_loads $iterm
+  } else {
+    lappend switched_loads $iterm
+  }
+  $iterm disconnect
+}
+if {[llength $always_on_loads] == 0 || [llength $switched_loads] == 0} {
+  error "place: test_mode has [llength $always_on_loads] always-on and [llength $switched_loads] switched loads"
+}
+set pin_box [[$block findBTerm test_mode] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_x [expr {$core_x0 + round(($pin_x - $core_x0) / 0.054) * 0.054}]
+set port_buffer [reset_buffer test_mode_port_buffer BUFx4_ASAP7_75t_R $pin_x [expr {$band_y0 + $row_height}] ao_band]
+set core_buffer [reset_buffer test_mode_core_buffer BUFx4_ASAP7_75t_R $pin_x [expr {$band_y1 + $row_height}] ""]
+$port_buffer setPlacementStatus PLACED
+$core_buffer setPlacementStatus PLACED
+[$port_buffer findITerm A] connect $pin_net
+set band_net [reset_net test_mode_band $port_buffer [concat $always_on_loads [list [$core_buffer findITerm A]]]]
+reset_net test_mode_core $core_buffer $switched_loads
+foreach object [list $pin_net $band_net $port_buffer] {
+  $object setDoNotTouch 1
+}
+puts "place: test_mode split into [llength $always_on_loads] always-on and [llength $switched_loads] switched loads"
+
 # Keep room for hold buffers along each pin edge
 # Every macro input needs a few hold buffers after the clock tree, so global placement may fill only 40% of a strip
 # 4 um wide in front of the pins. The legalizer takes such a strip as blocked, so the strips go before it runs.
@@ -154,6 +188,7 @@ global_connect
 connect_always_on
 check_always_on_input eng_rst_n
 check_always_on_input scan_en
+check_always_on_input test_mode
 check_spares
 write_spares $stage_dir/spares.txt
 

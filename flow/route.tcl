@@ -39,6 +39,7 @@ global_connect
 connect_always_on
 check_always_on_input eng_rst_n
 check_always_on_input scan_en
+check_always_on_input test_mode
 
 # Record the global route
 write_db $stage_dir/global_route.odb
