@@ -10,11 +10,13 @@ above the band is on ``VDD_SW``. The 14 SRAM macros stand in one tier along
 the north edge, and the engine's logic fills the channels between them and
 the strip between the macros and the band.
 
-The figures below are those of the layout at the specified outline, run
-``eco-3`` in runs/, except where a table names an earlier run. The floorplan
-stage computes the outline from the synthesized netlist, so a new netlist
-moves it, and the scripts place the macros, pins, regions, straps and bump
-feed points relative to it.
+The outline, the macro places, the pins, the bumps and the rail straps are
+those of release 1.0, on which a top has placed the block, so release 1.1
+keeps them while its netlist changes. The figures below are those of the
+release 1.1 layout, run ``eco-5`` in runs/, except where a table names an
+earlier run. The scripts place the macros, regions, straps and bump feed
+points relative to the outline, and read the pins from
+``constraints/pins.txt``, a table written from release 1.0's layout.
 
 Area and outline
 ----------------
@@ -32,11 +34,11 @@ total                                             14     14,196.4
 
 Every macro input must hold for 50 ps after the clock, which is about as long
 as a register's clock-to-output delay at the fast corner, so with skew and the
-8 ps hold uncertainty most macro inputs need delay added. The floorplan stage
-plans the core from the netlist's cell area with the allowances that the
-signed-off layout of run ``signoff-7`` measured (scan swap, then clock trees,
-repair and hold buffers as built), and aims at 52% utilization (cells, taps
-and macros over the core):
+8 ps hold uncertainty most macro inputs need delay added. The outline was
+planned for release 1.0 from that netlist's cell area with the allowances
+that the signed-off layout of run ``signoff-7`` measured (scan swap, then
+clock trees, repair and hold buffers as built), at 52% utilization (cells,
+taps and macros over the core):
 
 ===============================================  ============
 item                                             area (um²)
@@ -60,16 +62,23 @@ width (47,036 um²). The die is then 313.20 x 156.60 um (49,047 um², ratio
 exactly 2.000), within the specification's 49,500 um². Rounding up instead
 would give a die of 49,626 um².
 
-The built layout lands close to the plan:
+The clock gates of release 1.1 replace the hold multiplexers of the gated
+banks, so its synthesized netlist is smaller: 7,889 um² of cells with 12,779
+flops, against 8,494.6 um². With the same allowances it plans 9,797 um² of
+cells, or 51.0% of the kept core. Nothing is added to reach 52%. The built
+layouts:
 
-===================================  ============  ============
-item                                 area (um²)    utilization
-===================================  ============  ============
-cells after the ECO (70,100)         10,295.0      21.9%
-taps                                 194.1         0.4%
-macros                               14,196.4      30.2%
-total                                24,685.5      52.5%
-===================================  ============  ============
+===================================  ==========================  ==========================
+item                                 release 1.0 (``eco-3``)     release 1.1 (``eco-5``)
+===================================  ==========================  ==========================
+cells after the ECO                  70,100, 10,295.0 um²        64,523, 9,823.4 um²
+of them spare cells                  none                        336
+taps                                 194.1 um²                   194.1 um²
+macros                               14,196.4 um²                14,196.4 um²
+utilization                          52.5%                       51.5%
+===================================  ==========================  ==========================
+
+Release 1.1's cells include its 157 clock gates and the spare cells below.
 
 The macro tier needs 306 um of core width, so the outline leaves 2.9 um to
 spare. The 20 um channels between the facing macro pairs keep their width.
@@ -248,6 +257,34 @@ routing and straps. The 272 registers of each ring stage stand in a column
 6 um wide, 2 um in from the west or east edge of the core, under their pins,
 and the repeaters between them are all in the band.
 
+Spare cells
+-----------
+
+A metal-only fix after tape-out needs gates and a flop near the logic that it
+mends: a missed term in an enable, an inverted condition, or one more cycle of
+delay. The flow adds 28 groups of spare cells after the first global
+placement, 24 spread over the switched area (each next group where the area
+is farthest from the groups already placed, the channels between the macros
+included) and 4 in the always-on band. Each group holds:
+
+========================  ======  ================================================
+cell                      count   use in a fix
+========================  ======  ================================================
+INVx2                     2       inversion, or a buffer with the other
+NAND2x1, NOR2x1           2, 2    a term added to or taken from a condition
+AOI22x1, OAI22x1, AO22x1  1 each  a two-way select or a wider condition
+BUFx2                     1       a long net split, or a little hold delay
+DFFHQNx1                  1       one cycle of delay
+TIELOx1                   1       ties every input of the group low
+========================  ======  ================================================
+
+That is 336 cells of 36.3 um² in all, which the utilization above counts. The
+gates and ties are kept by every later stage, which stops if a spare cell is
+lost or changed. The flops are left free, because a flop that the flow may
+not touch stops the tree builder, and their clocks are tied low, so that no
+tree or scan chain takes them. ``build/final/spares.txt`` lists every group
+with its place and cells.
+
 Pins
 ----
 
@@ -294,8 +331,9 @@ clock          pin    period               in shift   sinks
 =============  =====  ===================  =========  =============================================
 ``eng_clk``    north  909 ps (1.1 GHz)     10 ns      switched-domain registers and the 19 macro
                                                       clock pins (nine ``clk``, five ``rclk``, five
-                                                      ``wclk``)
-``fab_clk``    south  1,250 ps (0.8 GHz)   10 ns      always-on registers
+                                                      ``wclk``), most of them behind clock gates
+``fab_clk``    south  1,250 ps (0.8 GHz)   10 ns      always-on registers, the configuration banks
+                                                      behind clock gates
 =============  =====  ===================  =========  =============================================
 
 The two clocks are asynchronous. The engine needs 1.04 GHz (260 Mpixel/s at
@@ -310,14 +348,45 @@ tree stays in the switched region. Both trees are built from LVT buffers
 the sink slew held to 60 ps at the slow corner. Clock wires are estimated on
 M5, where the trunks run. Clocks route on M4 to M7.
 
-The 19 macro clock pins are taken off ``eng_clk`` before the tree is built,
-because the builder would give them a tree of their own, clocked well ahead
-of the registers. Each macro is then hung on a BUFx12 of its own, placed
-beside the nearest leaf buffer and driven from the same net as that leaf, so
-the macro's clock arrives with the registers around it. A BUFx12 is needed
-because each macro clock pin loads its driver with about 25 fF.
+Release 1.1 has 157 clock gates (:doc:`clock_gates`). Before the tree is
+built, each gate is placed where its branch starts, so that it takes the
+place of a tree buffer and the insertion delay stays that of release 1.0.
+The engine root gate stands under the ``eng_clk`` pin, where the root buffer
+stood. Each of the 19 macro gates stands beside its macro clock pin and is
+swapped to ICGx8DC, because a macro clock pin loads its driver with about
+25 fF, which gave 90 ps of slew from the synthesized ICGx4 at SS and about
+50 ps from the ICGx8DC. Every other gate moves to the centre of its sinks,
+and a gate with more than 64 sinks becomes an ICGx8DC too. The tree builder
+takes each gate's clock input as a sink and balances the branch behind it
+against the free-running registers, so the stream port registers, which stay
+on the free-running branch, keep their release 1.0 clock latency (review
+finding G1). Release 1.0 instead took the macro clock pins off ``eng_clk``
+and hung each on a BUFx12 beside the nearest leaf buffer. Hanging the macro
+gates beside leaf buffers in the same way was tried for release 1.1 and
+dropped: the registers directly under the root gate are sparse, the nearest
+leaf stood up to 78 um from a macro, the macros were clocked 40 to 70 ps late
+and hold repair added 4,441 buffers.
 
-The trees as built (``eco-1``, extracted wires):
+The trees of release 1.1 (``eco-5``, extracted wires, ps), with release 1.0
+read from its layout by the same report:
+
+==================================  =============================  =============================
+figure                              release 1.0 (``eco-3``)        release 1.1 (``eco-5``)
+==================================  =============================  =============================
+register arrival at SS, latest      352.7 to 387.1 (mean 369.2)    359.4 to 387.5 (mean 377.5)
+skew at SS                          34.4                           28.1
+register arrival at FF, earliest    185.0 to 204.5 (mean 193.4)    182.8 to 204.9 (mean 195.5)
+macro clock pins, mean at SS        373.5                          376.2
+``pixel_input`` registers, SS       373.1                          377.7
+``token_output`` registers, SS      369.7                          379.6
+free-running branch, SS                                            379.0 (415 pins), skew 12.3
+root-gated registers, SS                                           375.8 (2,905 pins), skew 16.1
+search group, SS                                                   379.0 (2,233 pins), skew 13.2
+worst clock pin slew at TT          42.5                           36.9
+==================================  =============================  =============================
+
+``build/eco/trees.txt`` gives every gate's branch. The trees of release 1.0
+as first built (``eco-1``, extracted wires):
 
 =====================================  ========================  =================
 figure                                 ``eng_clk``               ``fab_clk``
