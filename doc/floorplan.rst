@@ -13,7 +13,7 @@ the strip between the macros and the band.
 The outline, the macro places, the pins, the bumps and the rail straps are
 those of release 1.0, on which a top has placed the block, so release 1.1
 keeps them while its netlist changes. The figures below are those of the
-release 1.1 layout, run ``eco-5`` in runs/, except where a table names an
+release 1.1 layout, run ``eco-6`` in runs/, except where a table names an
 earlier run. The scripts place the macros, regions, straps and bump feed
 points relative to the outline, and read the pins from
 ``constraints/pins.txt``, a table written from release 1.0's layout.
@@ -69,7 +69,7 @@ cells, or 51.0% of the kept core. Nothing is added to reach 52%. The built
 layouts:
 
 ===================================  ==========================  ==========================
-item                                 release 1.0 (``eco-3``)     release 1.1 (``eco-5``)
+item                                 release 1.0 (``eco-3``)     release 1.1 (``eco-6``)
 ===================================  ==========================  ==========================
 cells after the ECO                  70,100, 10,295.0 um²        64,523, 9,823.4 um²
 of them spare cells                  none                        336
@@ -367,11 +367,11 @@ dropped: the registers directly under the root gate are sparse, the nearest
 leaf stood up to 78 um from a macro, the macros were clocked 40 to 70 ps late
 and hold repair added 4,441 buffers.
 
-The trees of release 1.1 (``eco-5``, extracted wires, ps), with release 1.0
+The trees of release 1.1 (``eco-6``, extracted wires, ps), with release 1.0
 read from its layout by the same report:
 
 ==================================  =============================  =============================
-figure                              release 1.0 (``eco-3``)        release 1.1 (``eco-5``)
+figure                              release 1.0 (``eco-3``)        release 1.1 (``eco-6``)
 ==================================  =============================  =============================
 register arrival at SS, latest      352.7 to 387.1 (mean 369.2)    359.4 to 387.5 (mean 377.5)
 skew at SS                          34.4                           28.1
