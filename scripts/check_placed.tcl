@@ -54,11 +54,24 @@ say "reading $func_sdc"
 tee -variable sdc_messages [list read_sdc $func_sdc]
 say "checking the timing setup"
 tee -quiet -variable setup_report {check_setup -verbose}
+# Take the spare flops out of the unclocked pins
+# Their clocks are tied low on purpose, so that no tree or scan chain takes them. Any other unclocked pin stays a
+# problem.
 set problems {}
+set warning ""
+set listed {}
 foreach line [split $setup_report \n] {
   if {[regexp {^Warning: (.*)$} $line -> text]} {
+    set warning $text
     lappend problems $text
+  } elseif {[string match "*unclocked*" $warning] && [regexp {^  (\S+)$} $line -> pin]} {
+    lappend listed $pin
   }
+}
+set spares [lsearch -all -inline -regexp $listed {(^|/)spare_\d+_dff[a-z]*_\d+/CLK$}]
+if {[llength $listed] > 0 && [llength $spares] == [llength $listed]} {
+  set problems [lsearch -all -inline -not -glob $problems "*unclocked register/latch pins*"]
+  say "[llength $spares] spare flops have their clocks tied low, as the flow leaves them"
 }
 set lines [llength [split [string trim $setup_report] \n]]
 result "constrained" $problems "check_setup on $func_sdc: [expr {$problems eq {} ? "no warning" : "$lines lines, see the log"}]"
