@@ -131,6 +131,13 @@ from = ["u_aon.u_power_control.engine_held"]
 to = ["pix_tready", "tok_tvalid"]
 reason = "Structural only. The test bypass of u_core.u_reset_sync is mapped to OA222 with a consensus term, so engine_reset_n appears ahead of the stream handshake gates. With test_mode at 0 only the synchronizer output passes, and engine_held rises only after the clamps have closed."
 
+[[crossing]]
+scheme = "other"
+from = ["eng_rst_n", "fab_rst_n", "u_aon.u_fab_reset_sync.stage2", "u_aon.u_power_control.engine_held"]
+to = ["u_core.u_search.restart", "u_core.u_back_end.u_token_emitter.tiles_left", "u_core.u_engine_control.cfg_width"]
+modes = ["func", "bist"]
+reason = "Structural only. Synthesis merges the test bypass of u_core.u_reset_sync (test_mode ? rst_in_n : stage2) into the next logic of these registers as an OA222 with a consensus term, so the reset input keeps a timing arc to them. With test_mode at 0 the gate follows the synchronizer output alone, and the registers see the reset only as released on eng_clk."
+
 # Quasi-static buses
 [[crossing]]
 scheme = "qualified"
