@@ -6,17 +6,17 @@ match_engine,bench_bist_cycles,5135
 match_engine,bench_match_cycles,42771
 match_engine,bench_match_pixels,16384
 match_engine,bench_search_max_cycles,7
-match_engine,cell_area_um2,10295
+match_engine,cell_area_um2,9823.45
 match_engine,core_area_um2,47036.2
 match_engine,die_area_um2,49047.1
-match_engine,excepted_endpoints,11488
+match_engine,excepted_endpoints,11631
 match_engine,exceptions,21
-match_engine,hold_slack_ns,0.012247
+match_engine,hold_slack_ns,0.011414
 match_engine,match_cycles_per_pixel,2.61053
 match_engine,max_delays_ns,10.909
 match_engine,period_ns,0.909
-match_engine,power_mw,131.997
-match_engine,setup_slack_ns,0.025166
-match_engine,synth_cells,59900
-match_engine,timed_endpoints,110790
-match_engine,wire_length_um,658987
+match_engine,power_mw,80.0134
+match_engine,setup_slack_ns,0.030253
+match_engine,synth_cells,53734
+match_engine,timed_endpoints,111515
+match_engine,wire_length_um,647828
