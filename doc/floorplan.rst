@@ -664,11 +664,11 @@ Path exceptions come from 10 lines and constants from 11, 21 in all. The summed 
 
 .. End of the exception tables.
 
-The totals equal the figures of sign-off's exception check, both on the
-layout of ``signoff-7`` and on ``eco-3`` in run ``signoff-9``: 21 exceptions,
-11,488 excepted endpoints and 110,790 timed endpoints. Both add the calls of every mode and take setup and hold paths
+The totals equal the figures of sign-off's exception check on ``eco-6`` in
+run ``signoff-11``: 21 exceptions, 11,631 excepted endpoints and 111,515
+timed endpoints (11,488 and 110,790 on ``eco-3`` in release 1.0). Both add the calls of every mode and take setup and hold paths
 alike, so an endpoint that a maximum delay and a hold false path both cover
-counts twice. Counted once in each mode, 5,676 endpoints are excepted, 5.1%
+counts twice. Counted once in each mode, 5,740 endpoints are excepted, 5.1%
 of those timed. The census leaves out input ports that drive nothing. The
 layout tool's timer ends a path at such a port (for example
 ``ahb_hprot[0]``) and sign-off's timer does not, so counting them would add
@@ -691,7 +691,8 @@ has a consensus term only ahead of the stream handshake gates. Thousands
 appear in shift, where ``test_mode`` at 1 passes both pins through the
 bypasses on purpose (1,358 endpoints from ``eng_rst_n`` and 721 from
 ``fab_rst_n``). The maximum delay and the hold false path from the
-asynchronous inputs account for 8,954 of the 11,488 summed endpoints.
+asynchronous inputs account for 8,970 of the 11,631 summed endpoints on
+``eco-6``.
 
 The maximum delay bounds every path from the pin, including those through the
 consensus input, to 909 ps without clock latency, which is tighter than the

@@ -9,7 +9,8 @@ routes, because the timer took the extraction only through a SPEF from
 ``route-10`` on. Later routing and ECO runs give it on extracted wires.
 Overflow counts gcell edges short of real tracks. Cell area leaves out
 macros, taps and fillers, and utilization counts cells, taps and macros over
-the core (49,726 um² up to ``signoff-8``, 47,036 um² from ``eco-3`` on).
+the core (49,726 um² up to ``signoff-8``, 47,036 um² from ``eco-3`` on). Runs
+from ``eco-4`` on are of release 1.1.
 
 The records of the runs are in this folder: ``multiplier_candidates.rst``,
 ``place-1.rst``, ``place-3.rst``, ``ir_estimate.rst``, ``cts-1.rst``,
@@ -17,8 +18,10 @@ The records of the runs are in this folder: ``multiplier_candidates.rst``,
 ``signoff-4.rst``, ``eco-1.rst``, ``signoff-5.rst``, ``ir-8.rst`` and
 ``signoff-7.rst``, which also records ``signoff-8``, ``mutants-2.rst``,
 ``eco-3.rst``, which also records ``signoff-9``, ``netsim-1.rst`` and
-``signoff-10.rst``, which also records ``release-1``, and
-``python-check-1.rst``.
+``signoff-10.rst``, which also records ``release-1``, ``python-check-1.rst``,
+``gating-1.rst``, ``eco-6.rst``, which also records ``eco-4`` and ``eco-5``,
+``power-2.rst``, which also records ``power-1``, ``correlation-1.rst`` and
+``signoff-11.rst``, which also records ``release-2``.
 
 .. list-table::
    :header-rows: 1
@@ -434,3 +437,83 @@ The records of the runs are in this folder: ``multiplier_candidates.rst``,
      -
      -
      -
+   * - gating-1
+     - clock gates in the RTL (160, then 157): the locked bench, a lockstep comparison with release 1.0 on scratch copies, coverage and mutants
+     - bench 16 of 16 with 1.0's figures; mutants 28 of 30, 16 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - power-1
+     - power by state on release 1.0's layout, the own power script's reference
+     - peak 132.04 mW (sign-off 132.00), idle and held 120.9 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eco-4
+     - the gated RTL at ``7092bf0`` at release 1.0's outline, pins from a table, gates at their branch points, spare cells
+     - ECO; sign-off slack and clocks pass; views check fails on ports into gates
+     - +10.5
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 9,781
+     - 51.4%
+   * - eco-5
+     - no gates on the skid slots or on enables from the pins (``f22ea00``)
+     - ECO; power-down simulation and pin table fail on test_mode's buffer
+     - +28.9
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 9,942
+     - 51.7%
+   * - eco-6
+     - test_mode's port buffer and always-on branch kept in the band (``b9c43ed``)
+     - ECO; own scripts 16 of 16
+     - +23.8
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 9,823
+     - 51.5%
+   * - power-2
+     - power by state on eco-6
+     - peak 80.2 mW, idle and held 45.3 mW, always-on 1.03 mW
+     -
+     -
+     -
+     -
+     -
+     - 9,823
+     - 51.5%
+   * - correlation-1
+     - the layout tool's timer against sign-off's, releases 1.0 and 1.1
+     - within 0.2 ps on sign-off's extraction and SDC; views 6 to 8 ps pessimistic
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-11
+     - ``make signoff`` from an empty build folder in a fresh clone at ``6a1f7ff`` (an attempt at ``5751404`` stopped on the crossing check), figures recorded
+     - SIGNOFF PASS, 28 checks passed
+     - +30.3
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 9,823
+     - 51.5%
