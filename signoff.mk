@@ -147,7 +147,7 @@ fault-power:
 	@python3 tests/faults/netlist_faults.py remove_clamp $(SIGNOFF_NETLIST) $(FAULTS)/power/$(TOP).v
 	$(call signoff_must_fail,power,signoff-power SIGNOFF_NETLIST=$(FAULTS)/power/$(TOP).v,tok_tvalid is unknown)
 
-# VDD_SW straps on M8 below y 115 um cut back to x 250 um
+# VDD_SW straps on M8 below y 135 um cut back to x 250 um
 fault-ir:
 	@mkdir -p $(FAULTS)/ir
 	@STAGE_IN=$(SIGNOFF_DB) STAGE_OUT=$(FAULTS)/ir/straps.odb $(PNR_RUN) tests/faults/ir_straps.tcl > $(FAULTS)/ir/straps.log 2>&1 \

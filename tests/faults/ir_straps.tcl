@@ -5,8 +5,9 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set m8 [[ord::get_db_tech] findLayer M8]
 
-# Cut the M8 straps below y 115 um back to x 250 um
-# They carry the current of the middle bump row across the block, so the drop must rise past the limit. The straps
+# Cut the M8 straps below y 135 um back to x 250 um
+# They carry the current of the lower two bump rows across the block, so the drop must rise past the limit. A cut
+# below y 115 um was enough at release 1.0's power and not at release 1.1's (2.24% against 3%). The straps
 # above stay, because the macro grids reach VDD_SW through them, and the part
 # east of x 250 um stays, because a histogram register file there reaches VDD_SW only through these straps, and
 # without it the grid falls apart instead of dropping.
@@ -16,7 +17,7 @@ foreach wire [[$block findNet VDD_SW] getSWires] {
   set cut {}
   foreach box [$wire getWires] {
     if {[$box isVia] || [$box getTechLayer] ne $m8} continue
-    if {[$box yMax] > round(115.0 * $dbu) || [$box xMin] >= $keep_x} continue
+    if {[$box yMax] > round(135.0 * $dbu) || [$box xMin] >= $keep_x} continue
     lappend cut [list $box [$box xMax] [$box yMin] [$box yMax]]
   }
   foreach entry $cut {
@@ -29,7 +30,7 @@ foreach wire [[$block findNet VDD_SW] getSWires] {
   }
 }
 if {$removed == 0} {
-  error "ir_straps: no VDD_SW strap on M8 below y 115 um west of x 250 um"
+  error "ir_straps: no VDD_SW strap on M8 below y 135 um west of x 250 um"
 }
 puts "ir_straps: $removed VDD_SW straps cut back to x 250 um on M8"
 write_db $::env(STAGE_OUT)
