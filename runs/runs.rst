@@ -517,3 +517,13 @@ The records of the runs are in this folder: ``multiplier_candidates.rst``,
      - 0
      - 9,823
      - 51.5%
+   * - release-2
+     - ``signoff run --release`` on the build of signoff-11 at ``54c6280``, with the recorded figures compared
+     - SIGNOFF PASS, 29 checks passed
+     - +30.3
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 9,823
+     - 51.5%
