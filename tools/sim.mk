@@ -9,6 +9,10 @@ sim_netlist = $(SIM_RUN) -f $(1) --top $(2) -nospecify --threads $(SIM_THREADS) 
 # RTL testbench: $(1) file list, $(2) further files, $(3) top
 sim_rtl = $(SIM_RUN) -f $(1) $(2) --top $(3) --threads $(SIM_THREADS) --seed $(SIM_SEED)
 
+# The same with one module and all below it in two states, every register starting at a random value:
+# $(4) module, $(5) seed of the start state
+sim_rtl_random = $(call sim_rtl,$(1),$(2),$(3)) --two-state=random:$(5) --two-state-module $(4)
+
 # Netlist testbench from X that writes the toggles of one scope as SAIF: $(1) file list, $(2) top, $(3) SAIF, $(4) scope
 sim_netlist_saif = $(call sim_netlist,$(1),$(2)) --activity $(3) --activity-scope $(4)
 
