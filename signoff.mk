@@ -282,3 +282,45 @@ fault-footprint:
 	@awk '/^    - tok_tvalid /{pin=1} pin && /\+ (PLACED|FIXED) \(/{$$4 += 144; pin=0} {print}' $(SIGNOFF_DEF) > $(FAULTS)/footprint/$(TOP).def
 	@! cmp -s $(SIGNOFF_DEF) $(FAULTS)/footprint/$(TOP).def || { echo "fault-footprint: no tok_tvalid pin to move"; exit 1; }
 	$(call signoff_must_fail,footprint,footprint-check SIGNOFF_DEF=$(FAULTS)/footprint/$(TOP).def,changed: pin tok_tvalid)
+
+# Power-up through power_control from a random engine state, one run for each seed, on the RTL
+# Only a start state with the reset count at eight or more and the window flop at 0 needs engine_waking to open the
+# reset window, so the step also fails when no seed draws one.
+POWERUP_OUT   = $(SIGNOFF_OUT)/powerup
+POWERUP_CASE  = tests/cases/photo
+POWERUP_SEEDS = $(shell seq 1 32)
+
+SIGNOFF_STEPS += signoff-powerup
+FAULT_STEPS   += fault-powerup
+
+.PHONY: signoff-powerup fault-powerup
+
+signoff-powerup:
+	@mkdir -p $(POWERUP_OUT)
+	@failed=""; waking=""; shut=""; \
+	for seed in $(POWERUP_SEEDS); do \
+	  log=$(POWERUP_OUT)/seed_$$seed.log; \
+	  echo "powerup: seed $$seed"; \
+	  $(call sim_rtl_random,$(SIGNOFF_FILELIST),$(wildcard sim/macros/*.v sim/cells/*.v) scripts/signoff_powerup_tb.sv,signoff_powerup_tb,core,$$seed) \
+	    +seed=$$seed +case=$(POWERUP_CASE) > $$log 2>&1; status=$$?; \
+	  grep -E '^(powerup: (reset|the start|pm_power_ack|[0-9]+ tokens checked)|POWERUP |ERROR)' $$log | uniq | head -8; \
+	  if grep -q 'leaves the reset window to engine_waking' $$log; then window="left to engine_waking"; waking="$$waking $$seed"; \
+	  else window="open without engine_waking"; fi; \
+	  if grep -q 'window stayed shut until the rail request' $$log; then shut="$$shut $$seed"; fi; \
+	  if [ $$status -ne 0 ] || ! grep -q '^POWERUP PASS$$' $$log; then \
+	    echo "signoff-powerup: seed $$seed failed with its reset window $$window"; failed="$$failed $$seed"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-powerup: failed seeds:$$failed"; exit 1; fi; \
+	if [ -z "$$waking" ]; then echo "signoff-powerup: no seed left the reset window to engine_waking"; exit 1; fi; \
+	echo "signoff-powerup: seeds that left the reset window to engine_waking:$$waking"; \
+	echo "signoff-powerup: seeds whose reset window stayed shut until the rail request:$${shut:- none}"; \
+	echo "signoff-powerup: $(words $(POWERUP_SEEDS)) seeds passed"
+
+# engine_waking taken out of the reset window, so that only the power-up count can open it
+fault-powerup:
+	@mkdir -p $(FAULTS)/powerup
+	@sed '/window_open <=/ s/ && (!reset_count\[3\] || waking_seen)/ \&\& !reset_count[3]/' rtl/core.sv > $(FAULTS)/powerup/core.sv
+	@! cmp -s rtl/core.sv $(FAULTS)/powerup/core.sv || { echo "fault-powerup: no engine_waking term to take out"; exit 1; }
+	@sed 's#^rtl/core.sv$$#$(FAULTS)/powerup/core.sv#' $(FILELIST) > $(FAULTS)/powerup/files.f
+	$(call signoff_must_fail,powerup,signoff-powerup SIGNOFF_FILELIST=$(FAULTS)/powerup/files.f,seed [0-9]+ failed with its reset window left to engine_waking)
