@@ -16,6 +16,13 @@ results, the isolation clamps and the chip's ring bus are on ``VDD_AO``.
 The RTL is frozen at commit ``da078f2``. After it, an RTL change needs a
 reason from a report, a review or a failing test.
 
+This document describes release 1.2, a metal-only change of release 1.1 that
+adds the ``CONFIG`` register and its bit ``CACHE_OFF``, which turns the color
+cache off for an image. The RTL of release 1.2 is that of release 1.1 with
+the patch in ``eco/eco1/``. Paragraphs that differ from release 1.1 are
+marked *Release 1.2*. With ``CACHE_OFF`` at 0 the block behaves as release
+1.1, except that ``CONFIG`` reads back what was written to its bit 0.
+
 Ports and registers are specified in :doc:`interface`. The review findings and
 the tests that cover them are in :doc:`design_review`.
 
@@ -237,6 +244,10 @@ Color cache
     residual equal to 0 is a cache token with index 0, as a WebP decoder
     expects.
 
+    *Release 1.2*: in an image started with ``CACHE_OFF`` set (see `Color
+    cache off`_), every position coded alone is a literal token. The cache
+    is still updated as above, but its entries never give a hit.
+
 Distance codes
     A backreference distance ``d`` is sent as a plane code. With
     ``yo = d div W`` and ``xo = d - yo * W``: when ``xo <= 8`` and ``yo < 8``,
@@ -284,6 +295,10 @@ Histograms
     ``2^21 - 1`` positions. They are cleared during the analysis pass of the
     image's first stripe.
 
+    *Release 1.2*: with ``CACHE_OFF`` set, the literal that replaces a hit is
+    counted in green, red, blue and alpha, and the cache symbols 280 to 311
+    count nothing.
+
 Code builder
 ------------
 
@@ -307,6 +322,12 @@ as it counts. The builder then reads the histogram macros once, for the
 lengths, and uses the tile-cost macro as scratch for the lengths it emits. It
 takes 784 cycles from the last position to the end-of-image token when the
 token sink is always ready, within the limit of 1,200.
+
+*Release 1.2*: the code builder is unchanged. With ``CACHE_OFF`` set the 32
+cache symbols of the green alphabet have zero counts and so get length 0,
+and the green code-length tokens still carry all 312 lengths. Software then
+writes ``color_cache_code_bits`` 0 (no color cache) in the WebP bitstream and
+uses the first 280 green lengths.
 
 Tokens
 ------
@@ -374,6 +395,53 @@ the residual transfer of ``p + 7`` (or of the stripe's last position, if that
 comes first) by two cycles, while insertion is not held by its limit. After
 the interval, the command enters the back end, whose token pipeline has six
 stages ahead of its two-register output.
+
+*Release 1.2*: the limit of three cycles a pixel on the photographic workload
+also holds with ``CACHE_OFF`` set. It is measured separately, because the
+literals that replace the hits load the red, blue and alpha histograms that a
+hit leaves idle.
+
+Color cache off
+---------------
+
+*Release 1.2*. Software turns the color cache off for an image with bit 0 of
+``CONFIG``. The register is on ``fab_clk`` in the always-on domain, next to
+the size registers:
+
+=======  ==========  ======  =====  =====================================================
+offset   name        access  reset  contents
+=======  ==========  ======  =====  =====================================================
+0x01C    ``CONFIG``  RW      0      bit 0 ``CACHE_OFF``; bits 31 to 1 read 0 and are not
+                                    stored
+=======  ==========  ======  =====  =====================================================
+
+A write takes effect at the end of its AHB data phase, as for ``IMAGE_WIDTH``
+and ``IMAGE_HEIGHT``. An accepted ``START`` copies ``CACHE_OFF`` into an
+always-on start copy together with the image size, and the engine captures
+that copy with the size on the synchronized start toggle and holds it for the
+whole image. A write to ``CONFIG`` during an image, or in the transfer right
+after the ``START`` write, therefore takes effect at the next ``START``. A
+refused ``START`` copies nothing.
+
+An image started with ``CACHE_OFF`` set emits no cache token. Each position
+that would have been a cache token is a literal with the same residual, so
+the token count, the backreferences, the parameter tokens and the token
+order are those of the same image with the bit at 0. The histograms and code
+lengths change as the match pass and the code builder describe.
+
+``fab_rst_n`` clears ``CONFIG`` and the start copy. ``eng_rst_n`` and a
+power-down leave both, and clear the engine's own copy, which the next
+``START`` loads again. Every image therefore runs with the value that
+``CONFIG`` held when its ``START`` was accepted.
+
+Release 1.1 has no register at 0x01C, ignores a write there and reads 0, and
+``ID`` is the same in both releases. Software tells them apart by writing 1
+to ``CONFIG`` and reading it back: release 1.2 reads 1. Release 1.1 drivers
+never write 0x01C, so they run unchanged on release 1.2.
+
+The three registers of the bit (``CONFIG``, the start copy and the engine's
+copy) are spare flip-flops of release 1.1 without a scan input. They are on
+no scan chain, so scan tests neither load nor observe them.
 
 Reset, power-down and power-up
 ------------------------------

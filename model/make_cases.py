@@ -11,6 +11,10 @@ import workload
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
 
+# Expected streams of release 1.2 with CACHE_OFF set, for the cases that have cache hits
+CACHE_OFF_DIR = os.path.join(ROOT, "eco", "eco1", "cases")
+CACHE_OFF_CASES = ("photo", "odd", "second", "flat")
+
 # The hazard site sits at p = 4k + 2 in the first row of the third stripe.
 HAZARD_WIDTH = 64
 HAZARD_HEIGHT = 72
@@ -279,10 +283,10 @@ def write_lines(path, lines):
             handle.write(line + "\n")
 
 
-def write_case(name, width, height, pixels, directory=CASES_DIR):
+def write_case(name, width, height, pixels, directory=CASES_DIR, cache_off=False):
     folder = os.path.join(directory, name)
     os.makedirs(folder, exist_ok=True)
-    result = match_engine.run(width, height, pixels)
+    result = match_engine.run(width, height, pixels, cache_off=cache_off)
     beats = list(match_engine.beats(width, height, pixels))
 
     config = [width, height, len(beats), len(result.tokens), width * height, result.stripes()]
@@ -302,15 +306,20 @@ def write_case(name, width, height, pixels, directory=CASES_DIR):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="write the test vectors under tests/cases")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
-    parser.add_argument("--output", default=CASES_DIR)
+    parser.add_argument("--output", help=f"folder of the cases (default: {CASES_DIR}, or {CACHE_OFF_DIR} "
+                        "with --cache-off)")
+    parser.add_argument("--cache-off", action="store_true", help="write the streams of images started with "
+                        "CACHE_OFF set, for the cases that have cache hits (release 1.2)")
     arguments = parser.parse_args(argv)
 
     table = cases()
-    names = arguments.names or list(table)
+    default_names = CACHE_OFF_CASES if arguments.cache_off else list(table)
+    names = arguments.names or default_names
+    output = arguments.output or (CACHE_OFF_DIR if arguments.cache_off else CASES_DIR)
     for name in names:
         print(f"case {name}: generating", flush=True)
         width, height, pixels = table[name]()
-        result, beat_count = write_case(name, width, height, pixels, arguments.output)
+        result, beat_count = write_case(name, width, height, pixels, output, arguments.cache_off)
         stats = result.statistics
         print(f"case {name}: {width} x {height}, {beat_count} beats, {len(result.tokens)} tokens, "
               f"{stats.searched} searched, {stats.backreferences} backreferences", flush=True)

@@ -390,7 +390,7 @@ class Result:
 
 
 class MatchEngine:
-    def __init__(self, width, height, pixels, multiplier_candidates=2, distance_limit=D_MAX):
+    def __init__(self, width, height, pixels, multiplier_candidates=2, distance_limit=D_MAX, cache_off=False):
         if not 1 <= width <= 1024 or height < 1 or width * height > (1 << 21) - 1:
             raise ValueError(f"image size {width} x {height} is refused")
         if not 2 <= multiplier_candidates <= 8:
@@ -402,6 +402,7 @@ class MatchEngine:
         self.pixels = [p & 0xFFFFFFFF for p in pixels]
         self.count = multiplier_candidates
         self.distance_limit = distance_limit
+        self.cache_off = bool(cache_off)
         self.green = [subtract_green(p) for p in self.pixels]
         self.tile_count = -(-width // TILE_WIDTH)
         self.residual = [0] * (width * height)
@@ -546,7 +547,7 @@ class MatchEngine:
 
     def code_alone(self, pixel):
         index = cache_index(pixel)
-        if self.cache[index] == pixel:
+        if self.cache[index] == pixel and not self.cache_off:
             self.stats.cache_hits += 1
             self.emit(cache_token(index))
             self.histograms[0][280 + index] += 1
@@ -670,11 +671,11 @@ class MatchEngine:
         )
 
 
-def run(width, height, pixels, multiplier_candidates=2, distance_limit=D_MAX):
-    return MatchEngine(width, height, pixels, multiplier_candidates, distance_limit).run()
+def run(width, height, pixels, multiplier_candidates=2, distance_limit=D_MAX, cache_off=False):
+    return MatchEngine(width, height, pixels, multiplier_candidates, distance_limit, cache_off).run()
 
 
-def run_residuals(width, height, residuals, distance_limit=D_MAX, trace=None):
+def run_residuals(width, height, residuals, distance_limit=D_MAX, trace=None, cache_off=False):
     """Code a given residual stream, skipping the analysis pass and the transforms.
 
     The parameter tokens then carry mode 0 and zero multipliers, so the tokens
@@ -682,7 +683,8 @@ def run_residuals(width, height, residuals, distance_limit=D_MAX, trace=None):
     candidates of every searched position as (source, distance, length), with
     length None for a chain entry whose tag differs.
     """
-    engine = MatchEngine(width, height, [0] * (width * height), distance_limit=distance_limit)
+    engine = MatchEngine(width, height, [0] * (width * height), distance_limit=distance_limit,
+                         cache_off=cache_off)
     engine.trace = trace
     return engine.run(residuals)
 

@@ -12,6 +12,7 @@ import make_cases  # noqa: E402
 import match_engine  # noqa: E402
 
 CASE_NAMES = list(make_cases.cases())
+CACHE_OFF_NAMES = list(make_cases.CACHE_OFF_CASES)
 
 CODE_TO_PLANE = [
     0x18, 0x07, 0x17, 0x19, 0x28, 0x06, 0x27, 0x29, 0x16, 0x1a,
@@ -43,8 +44,15 @@ def case_result(name):
     return match_engine.run(width, height, pixels)
 
 
-def read_hex(name, file_name):
-    path = os.path.join(make_cases.CASES_DIR, name, file_name)
+@functools.lru_cache(maxsize=None)
+def cache_off_result(name):
+    width, height, pixels = case_pixels(name)
+    print(f"running the model on {name} ({width} x {height}) with CACHE_OFF", flush=True)
+    return match_engine.run(width, height, pixels, cache_off=True)
+
+
+def read_hex(name, file_name, directory=make_cases.CASES_DIR):
+    path = os.path.join(directory, name, file_name)
     with open(path) as handle:
         return [int(line, 16) for line in handle if line.strip()]
 
@@ -495,6 +503,74 @@ def test_stripe_end_hash_and_reach():
     assert (commands[1].kind, commands[1].length) == (match_engine.COMMAND_START, 255)
     assert (commands[256].kind, commands[256].length) == (match_engine.COMMAND_START, 8)
     print("matches stop at the end of each stripe", flush=True)
+
+
+# Release 1.2: CACHE_OFF
+
+@pytest.mark.parametrize("name", CACHE_OFF_NAMES)
+def test_cache_off_files_current(name, tmp_path):
+    width, height, pixels = case_pixels(name)
+    make_cases.write_case(name, width, height, pixels, str(tmp_path), cache_off=True)
+    for file_name in ("config.hex", "beats.hex", "tokens.hex", "residuals.hex", "commands.hex", "params.hex"):
+        with open(tmp_path / name / file_name) as fresh, \
+                open(os.path.join(make_cases.CACHE_OFF_DIR, name, file_name)) as stored:
+            assert fresh.read() == stored.read(), f"{name}/{file_name} with CACHE_OFF is stale"
+    print(f"{name}: CACHE_OFF files match the generator", flush=True)
+
+
+@pytest.mark.parametrize("name", CACHE_OFF_NAMES)
+def test_cache_off_stream(name):
+    width, height, pixels = case_pixels(name)
+    normal = case_result(name)
+    result = cache_off_result(name)
+    hits = normal.statistics.cache_hits
+    assert hits > 0, f"{name} has no cache hit, so CACHE_OFF changes nothing in it"
+
+    # Each cache token becomes the literal of its position, and nothing else moves
+    assert len(result.tokens) == len(normal.tokens)
+    assert result.commands == normal.commands and result.parameters == normal.parameters
+    changed = 0
+    for (word, last), (old_word, old_last) in zip(result.tokens, normal.tokens):
+        assert word >> 61 != match_engine.KIND_CACHE and last == old_last
+        if old_word >> 61 == match_engine.KIND_CACHE:
+            changed += 1
+            assert word >> 61 == match_engine.KIND_LITERAL
+            assert match_engine.cache_index(word & 0xFFFFFFFF) == old_word & 31
+        elif old_word >> 61 != match_engine.KIND_CODE_LENGTHS:
+            assert word == old_word
+    assert changed == hits
+    assert result.statistics.literals == normal.statistics.literals + hits
+
+    # The cache symbols get no count and length 0
+    assert result.histograms[0][280:312] == [0] * 32
+    assert result.lengths[0][280:312] == [0] * 32
+    assert result.histograms[0][:280] != normal.histograms[0][:280]
+
+    # A decoder that reads only the first 280 green lengths rebuilds the image
+    residuals, tiles, lengths = decode_tokens(width, height, result.tokens)
+    assert all(lengths[0][k] == 0 for k in range(280, 312))
+    assert decode_pixels(width, height, residuals, tiles) == pixels
+    print(f"{name}: CACHE_OFF turns {hits} cache tokens into literals and gives the cache symbols length 0",
+          flush=True)
+
+
+def test_cache_off_noise_unchanged():
+    assert case_result("noise").statistics.cache_hits == 0
+    assert cache_off_result("noise").tokens == case_result("noise").tokens
+    print("noise has no cache hit, so its stream is the same with CACHE_OFF", flush=True)
+
+
+def test_cache_off_literal_and_default():
+    value_a = 0x11223344
+    value_b = 0x55667788
+    normal = match_engine.run_residuals(3, 1, [value_a, value_b, value_a])
+    default = match_engine.run_residuals(3, 1, [value_a, value_b, value_a], cache_off=False)
+    off = match_engine.run_residuals(3, 1, [value_a, value_b, value_a], cache_off=True)
+    assert normal.tokens == default.tokens
+    assert [word >> 61 for word, _ in off.tokens[1:4]] == [0, 0, 0]
+    assert off.tokens[3][0] & 0xFFFFFFFF == value_a
+    assert off.histograms[0][0x33] == 2 and off.histograms[1][0x22] == 2
+    print("with CACHE_OFF a hit is coded and counted as a literal", flush=True)
 
 
 # Unit checks of the arithmetic

@@ -10,7 +10,7 @@ routes, because the timer took the extraction only through a SPEF from
 Overflow counts gcell edges short of real tracks. Cell area leaves out
 macros, taps and fillers, and utilization counts cells, taps and macros over
 the core (49,726 um² up to ``signoff-8``, 47,036 um² from ``eco-3`` on). Runs
-from ``eco-4`` on are of release 1.1.
+from ``eco-4`` on are of release 1.1, and ``cacheoff-1`` is of release 1.2.
 
 The records of the runs are in this folder: ``multiplier_candidates.rst``,
 ``place-1.rst``, ``place-3.rst``, ``ir_estimate.rst``, ``cts-1.rst``,
@@ -20,8 +20,8 @@ The records of the runs are in this folder: ``multiplier_candidates.rst``,
 ``eco-3.rst``, which also records ``signoff-9``, ``netsim-1.rst`` and
 ``signoff-10.rst``, which also records ``release-1``, ``python-check-1.rst``,
 ``gating-1.rst``, ``eco-6.rst``, which also records ``eco-4`` and ``eco-5``,
-``power-2.rst``, which also records ``power-1``, ``correlation-1.rst`` and
-``signoff-11.rst``, which also records ``release-2``.
+``power-2.rst``, which also records ``power-1``, ``correlation-1.rst``,
+``signoff-11.rst``, which also records ``release-2``, and ``cacheoff-1.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -527,3 +527,13 @@ The records of the runs are in this folder: ``multiplier_candidates.rst``,
      - 0
      - 9,823
      - 51.5%
+   * - cacheoff-1
+     - release 1.2 bench with the ``CACHE_OFF`` cases, on the patched RTL: design, bench, coverage and mutants
+     - bench 16 of 16, ``photo`` with ``CACHE_OFF`` 2.61 cycles a pixel; lines 99.06%, branches 98.64%; mutants 28 of 30, 16 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -
