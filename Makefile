@@ -207,3 +207,4 @@ FORCE:
 -include irmap.mk
 -include power.mk
 -include gates.mk
+-include eco1.mk

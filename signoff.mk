@@ -180,18 +180,22 @@ fault-views-arc:
 	@python3 scripts/views_faults.py shift_arcs --pin 'ring_out_data[0]' --shift 30 $(FAULT_VIEW_LIB) $(FAULTS)/views-arc/$(notdir $(FAULT_VIEW_LIB))
 	$(call signoff_must_fail,views-arc,signoff-views SIGNOFF_LIBS=$(FAULTS)/views-arc/$(notdir $(FAULT_VIEW_LIB)),ring_out_data\[0\] setup slack .* in the model)
 
-# Whole sign-off: every stage to GDS and the views, the sign-off command, then the own scripts
+# Whole sign-off of release 1.1 and of its ECO eco1: every stage to GDS and the views of both, the sign-off command
+# on each configuration, then the own scripts of each
+# The two sign-off runs go one after the other, because one run peaks at about 36 GB. Each run is a step of its own,
+# so that make -n lists the commands without starting them.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-match-engine
 signoff:
 	@python3 scripts/check_python.py requirements.txt
 	@$(MAKE) --no-print-directory gds clocks views
-	@status=0; \
-	signoff run signoff/match_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts || status=1; \
-	exit $$status
+	@$(MAKE) --no-print-directory eco1-synth $(ECO1_LAYOUT_GOALS)
+	+$(call signoff_steps,signoff,signoff-match-engine signoff-match-engine-eco1 signoff-scripts signoff-scripts-eco1)
+
+signoff-match-engine:
+	signoff run signoff/match_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Small picture of the final layout for the README
 # The viewer leaves cells out of a small picture, so a full-size one is drawn and scaled down (needs Pillow).
