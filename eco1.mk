@@ -46,11 +46,15 @@ $(ECO1_SYNTH)/$(TOP).v: $(ECO1_SYNTH)/inputs.sha256
 	@$(SYNTH_SUMMARY) $(@D)/log.txt
 
 # Final netlist of the ECO against the patched RTL, guided by its synthesis
-eco1-equiv: $(ECO1_FINAL)/$(TOP).v $(ECO1_SYNTH)/$(TOP).v
-	@$(EQUIV_CHECK) $(TOP) $(ECO1_FILELIST) $(ECO1_FINAL)/$(TOP).v $(ECO1_SYNTH)/stages $(ECO1_DIR)/equiv
+# The new registers are spare flops with their own names, so a copy of the netlist names them as the registers
+# that they hold. Without it the search found no relation between the registers within its budget.
+eco1-equiv: $(ECO1_FINAL)/$(TOP).v $(ECO1_SYNTH)/$(TOP).v flow/eco1/registers.txt flow/eco1/rename_registers.py
+	@mkdir -p $(ECO1_DIR)/equiv_input
+	@python3 flow/eco1/rename_registers.py --map flow/eco1/registers.txt $(ECO1_FINAL)/$(TOP).v $(ECO1_DIR)/equiv_input/$(TOP).v
+	@$(EQUIV_CHECK) $(TOP) $(ECO1_FILELIST) $(ECO1_DIR)/equiv_input/$(TOP).v $(ECO1_SYNTH)/stages $(ECO1_DIR)/equiv
 
 # Layout of the ECO and its views, made by eco1_layout.mk from the final layout of release 1.1
-ECO1_LAYOUT_GOALS ?= $(ECO1_FINAL)/$(TOP).def $(ECO1_FINAL)/$(TOP).gds $(ECO1_FINAL)/$(TOP).v eco1-views
+ECO1_LAYOUT_GOALS ?= eco1-layout eco1-equiv eco1-views
 
 # Sign-off run of the ECO
 .PHONY: signoff-match-engine-eco1
