@@ -153,7 +153,11 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/eco/eco.odb flow/gds.py
 	@tail -1 $(BUILD)/final/gds.log
 
 # Hand-off views of the final layout: the abstract, and a timing model for each mode and corner
-VIEW_DIR     = $(BUILD)/views
+VIEW_DIR    ?= $(BUILD)/views
+VIEW_DB     ?= $(BUILD)/eco/eco.odb
+VIEW_SPEF   ?= $(BUILD)/eco/eco.spef
+VIEW_NETLIST ?= $(BUILD)/final/$(TOP).v
+VIEW_DEF    ?= $(BUILD)/final/$(TOP).def
 VIEW_MODES   = func off shift bist
 VIEW_CORNERS = slow fast
 VIEW_LIBS    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib))
@@ -165,7 +169,7 @@ views: $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS)
 # Write one view in a session of its own into its work folder: $(1) name, $(2) variables
 define view
 	@echo "views: writing $@"
-	@$(2) VIEW_FILE=$(VIEW_DIR)/work/$(1)/$(notdir $@) WORK_DIR=$(VIEW_DIR)/work/$(1) STAGE_IN=$(BUILD)/eco/eco.odb \
+	@$(2) VIEW_FILE=$(VIEW_DIR)/work/$(1)/$(notdir $@) WORK_DIR=$(VIEW_DIR)/work/$(1) STAGE_IN=$(VIEW_DB) \
 	  THREADS=$(PNR_THREADS) $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/work/$(1)/log.txt 2>&1 \
 	  || { tail -20 $(VIEW_DIR)/work/$(1)/log.txt; exit 1; }
 	@grep '^report:' $(VIEW_DIR)/work/$(1)/log.txt
@@ -175,20 +179,20 @@ endef
 $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS): private PNR_THREADS = 4
 
 # Abstract, with the top supply layer's obstruction cut around the rail pins
-$(VIEW_DIR)/work/lef/inputs.sha256: $(BUILD)/eco/eco.odb FORCE
-	$(call stamp,$(BUILD)/eco/eco.odb flow/views.tcl $(VIEW_FINISH) $(TECH_LEF))
+$(VIEW_DIR)/work/lef/inputs.sha256: $(VIEW_DB) FORCE
+	$(call stamp,$(VIEW_DB) flow/views.tcl $(VIEW_FINISH) $(TECH_LEF))
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/work/lef/inputs.sha256
 	$(call view,lef,VIEW=lef)
 	@python3 scripts/finish_views.py lef --raw $(VIEW_DIR)/work/lef/$(notdir $@) --tech $(TECH_LEF) --out $@
 
 # Timing models, with each pin related to the supply of the cells behind it
-$(VIEW_STAMPS): $(VIEW_DIR)/work/%/inputs.sha256: $(BUILD)/eco/eco.odb FORCE
-	$(call stamp,$(BUILD)/eco/eco.odb $(BUILD)/eco/eco.spef $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).def \
+$(VIEW_STAMPS): $(VIEW_DIR)/work/%/inputs.sha256: $(VIEW_DB) FORCE
+	$(call stamp,$(VIEW_DB) $(VIEW_SPEF) $(VIEW_NETLIST) $(VIEW_DEF) \
 	  flow/views.tcl flow/load.tcl $(VIEW_FINISH) $(CONSTRAINTS) /opt/signoff/sdc.tcl)
 $(VIEW_LIBS): $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/work/%/inputs.sha256
-	$(call view,$*,VIEW=lib MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) SPEF=$(BUILD)/eco/eco.spef)
-	@python3 scripts/finish_views.py lib --raw $(VIEW_DIR)/work/$*/$(notdir $@) --netlist $(BUILD)/final/$(TOP).v \
-	  --def $(BUILD)/final/$(TOP).def --out $@
+	$(call view,$*,VIEW=lib MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) SPEF=$(VIEW_SPEF))
+	@python3 scripts/finish_views.py lib --raw $(VIEW_DIR)/work/$*/$(notdir $@) --netlist $(VIEW_NETLIST) \
+	  --def $(VIEW_DEF) --out $@
 
 # Pictures of the layout at each stage
 picture: $(BUILD)/place/place.png
@@ -207,3 +211,4 @@ FORCE:
 -include irmap.mk
 -include power.mk
 -include gates.mk
+-include eco1_checks.mk

@@ -1,6 +1,8 @@
 # Timing exceptions
 
-EXCEPTION_DIR    = $(BUILD)/exceptions
+EXCEPTION_DIR   ?= $(BUILD)/exceptions
+EXCEPTIONS_DB   ?= $(BUILD)/eco/eco.odb
+EXCEPTIONS_SPEF ?= $(BUILD)/eco/eco.spef
 EXCEPTION_MODES  = func off shift bist
 EXCEPTION_CENSUS = $(foreach mode,$(EXCEPTION_MODES),$(EXCEPTION_DIR)/$(mode).tsv)
 EXCEPTION_FAULTS = $(EXCEPTION_DIR)/faults
@@ -12,12 +14,12 @@ EXCEPTIONS_RUN  ?= the layout in $(BUILD)/eco
 exceptions exceptions-fault: private PNR_THREADS = 4
 
 # Count one mode's exceptions on the routed block: $(1) mode, $(2) census file, $(3) further variables
-exceptions_session = MODE=$(1) DB=$(BUILD)/eco/eco.odb SPEF=$(BUILD)/eco/eco.spef OUT=$(2) $(3) $(PNR_RUN) scripts/count_exceptions.tcl
+exceptions_session = MODE=$(1) DB=$(EXCEPTIONS_DB) SPEF=$(EXCEPTIONS_SPEF) OUT=$(2) $(3) $(PNR_RUN) scripts/count_exceptions.tcl
 
 # Count every mode, then write the tables
 # The status file stands in for pipefail, which the make shell lacks.
 exceptions:
-	@test -s $(BUILD)/eco/eco.odb -a -s $(BUILD)/eco/eco.spef || { echo "exceptions: no routed block in $(BUILD)/eco"; exit 1; }
+	@test -s $(EXCEPTIONS_DB) -a -s $(EXCEPTIONS_SPEF) || { echo "exceptions: no routed block in $(EXCEPTIONS_DB)"; exit 1; }
 	@mkdir -p $(EXCEPTION_DIR)
 	@for mode in $(EXCEPTION_MODES); do \
 	  census=$(EXCEPTION_DIR)/$$mode.tsv; \

@@ -3,15 +3,19 @@
 # The Makefile sets BUILD after it includes this file, and the rules below name it when they are read
 BUILD ?= build
 
-HANDOFF_DIR     = $(BUILD)/handoff
+HANDOFF_DIR    ?= $(BUILD)/handoff
+HANDOFF_DB     ?= $(BUILD)/eco/eco.odb
+HANDOFF_SPEF   ?= $(BUILD)/eco/eco.spef
+HANDOFF_DEF    ?= $(BUILD)/final/$(TOP).def
+HANDOFF_BUMPS  ?= $(BUILD)/pdn/bumps.txt
 HANDOFF_MODES   = func off shift bist
 HANDOFF_SDCS    = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc)
 HANDOFF_CHECK   = $(HANDOFF_DIR)/check
 HANDOFF_FAULTS  = $(HANDOFF_DIR)/faults
 HANDOFF_FIGURES = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/$(mode)/constraints.txt $(HANDOFF_CHECK)/$(mode)/handoff.txt)
-HANDOFF_LAYOUT  = STAGE_IN=$(BUILD)/eco/eco.odb SPEF=$(BUILD)/eco/eco.spef
-MODE_INPUTS     = constraints/clocks.sdc constraints/interfaces.sdc /opt/signoff/sdc.tcl $(BUILD)/eco/eco.odb $(BUILD)/eco/eco.spef
-PIN_TABLE_FILES = --def $(BUILD)/final/$(TOP).def --upf upf/$(TOP).upf --sdc-dir $(HANDOFF_DIR) --bumps $(BUILD)/pdn/bumps.txt
+HANDOFF_LAYOUT  = STAGE_IN=$(HANDOFF_DB) SPEF=$(HANDOFF_SPEF)
+MODE_INPUTS     = constraints/clocks.sdc constraints/interfaces.sdc /opt/signoff/sdc.tcl $(HANDOFF_DB) $(HANDOFF_SPEF)
+PIN_TABLE_FILES = --def $(HANDOFF_DEF) --upf upf/$(TOP).upf --sdc-dir $(HANDOFF_DIR) --bumps $(HANDOFF_BUMPS)
 LAYOUT_RUN     ?=
 
 .PHONY: handoff-sdc handoff-sdc-check handoff-sdc-fault pin-table-check pin-table-fault integration-tables

@@ -7,10 +7,15 @@ endif
 
 IR_MAP_DIR     = $(VIEW_DIR)/ir
 IR_MAP_SAIF    = $(IR_MAP_DIR)/peak.saif
-IR_MAP_BUMPS   = $(BUILD)/pdn/bumps.txt
+IR_MAP_BUMPS  ?= $(BUILD)/pdn/bumps.txt
+IR_MAP_NETLIST ?= $(BUILD)/final/$(TOP).v
+IR_MAP_DEF    ?= $(BUILD)/final/$(TOP).def
+IR_MAP_DB     ?= $(BUILD)/eco/eco.odb
+IR_MAP_SPEF   ?= $(BUILD)/eco/eco.spef
 IR_MAP_RAILS   = VDD_SW VDD_AO VSS
 IR_MAP_RUN    ?=
-IR_MAP_BENCH   = tb/match_engine_tb.sv $(wildcard tb/match_engine_tb_*.svh) $(wildcard sim/macros/*.v)
+BENCH_DIR     ?= tb
+IR_MAP_BENCH   = $(BENCH_DIR)/match_engine_tb.sv $(wildcard $(BENCH_DIR)/match_engine_tb_*.svh) $(wildcard sim/macros/*.v)
 IR_MAP_OUTPUTS = $(IR_MAP_DIR)/drops.txt $(IR_MAP_DIR)/drops.csv $(foreach rail,$(IR_MAP_RAILS),$(IR_MAP_DIR)/$(rail).png)
 IR_DOC_MAPS    = $(foreach rail,$(IR_MAP_RAILS),doc/ir_$(rail).png)
 
@@ -23,11 +28,11 @@ irmap: $(IR_MAP_OUTPUTS)
 $(IR_MAP_DIR)/report.txt fault-irmap: private PNR_THREADS = 4
 
 # Run the peak workload on the final netlist, counting the toggles of every net
-$(IR_MAP_SAIF): $(BUILD)/final/$(TOP).v $(IR_MAP_BENCH) scripts/ir_map_bench.py scripts/signoff_netlist.py
+$(IR_MAP_SAIF): $(IR_MAP_NETLIST) $(IR_MAP_BENCH) scripts/ir_map_bench.py scripts/signoff_netlist.py
 	@echo "irmap: peak workload on $<"
 	@$(if $(value sim_netlist_saif),true,echo "irmap: tools/sim.mk defines no sim_netlist_saif"; exit 1)
 	@rm -f $@ $@.new
-	@python3 scripts/ir_map_bench.py --netlist $< --out $(IR_MAP_DIR)/sim
+	@python3 scripts/ir_map_bench.py --netlist $< --bench $(BENCH_DIR)/match_engine_tb.sv --out $(IR_MAP_DIR)/sim
 	$(call signoff_logged,$(IR_MAP_DIR)/sim/sim.log,$(call sim_netlist_saif,$(IR_MAP_DIR)/sim/files.f,match_engine_tb,$@.new,match_engine_tb.dut) +test=peak +seed=1,^(\[|BENCH|ERROR))
 	@grep -q '^BENCH PASS$$' $(IR_MAP_DIR)/sim/sim.log || { echo "irmap: the peak run did not pass"; exit 1; }
 	@mv $@.new $@
@@ -37,16 +42,16 @@ $(IR_MAP_DIR)/activity.txt: $(IR_MAP_SAIF) scripts/ir_map.py
 	@python3 scripts/ir_map.py activity --saif $< --scope match_engine_tb/dut --out $@
 
 # Solve each rail of the final database at the peak run's activity, fed at its bumps
-$(IR_MAP_DIR)/report.txt: $(BUILD)/eco/eco.odb $(BUILD)/eco/eco.spef $(IR_MAP_DIR)/activity.txt $(IR_MAP_BUMPS) \
+$(IR_MAP_DIR)/report.txt: $(IR_MAP_DB) $(IR_MAP_SPEF) $(IR_MAP_DIR)/activity.txt $(IR_MAP_BUMPS) \
   scripts/ir_map.tcl flow/load.tcl $(CONSTRAINTS)
 	@echo "irmap: solving each rail"
-	$(call signoff_logged,$(IR_MAP_DIR)/log.txt,THREADS=$(PNR_THREADS) STAGE_DIR=$(IR_MAP_DIR) STAGE_IN=$(BUILD)/eco/eco.odb SPEF=$(BUILD)/eco/eco.spef ACTIVITY=$(IR_MAP_DIR)/activity.txt BUMPS=$(IR_MAP_BUMPS) $(PNR_RUN) scripts/ir_map.tcl,^(ir_map:|\[ERROR|Error))
+	$(call signoff_logged,$(IR_MAP_DIR)/log.txt,THREADS=$(PNR_THREADS) STAGE_DIR=$(IR_MAP_DIR) STAGE_IN=$(IR_MAP_DB) SPEF=$(IR_MAP_SPEF) ACTIVITY=$(IR_MAP_DIR)/activity.txt BUMPS=$(IR_MAP_BUMPS) $(PNR_RUN) scripts/ir_map.tcl,^(ir_map:|\[ERROR|Error))
 	@test -s $@
 
 # Scale the solution, and write the table of drops per bump and a map of each rail
-$(IR_MAP_OUTPUTS) &: $(IR_MAP_DIR)/report.txt $(BUILD)/final/$(TOP).def $(IR_MAP_BUMPS) scripts/ir_map.py scripts/signoff_netlist.py
+$(IR_MAP_OUTPUTS) &: $(IR_MAP_DIR)/report.txt $(IR_MAP_DEF) $(IR_MAP_BUMPS) scripts/ir_map.py scripts/signoff_netlist.py
 	@rm -f $(IR_MAP_DIR)/drops.txt
-	@python3 scripts/ir_map.py tables --dir $(IR_MAP_DIR) --def $(BUILD)/final/$(TOP).def --bumps $(IR_MAP_BUMPS) \
+	@python3 scripts/ir_map.py tables --dir $(IR_MAP_DIR) --def $(IR_MAP_DEF) --bumps $(IR_MAP_BUMPS) \
 	  --scale $(IR_SCALE) --limit-pct $(IR_LIMIT_PCT) --run "$(IR_MAP_RUN)"
 
 # Small maps for the documents
@@ -54,7 +59,7 @@ $(IR_MAP_OUTPUTS) &: $(IR_MAP_DIR)/report.txt $(BUILD)/final/$(TOP).def $(IR_MAP
 doc-ir: $(IR_DOC_MAPS)
 doc/ir_%.png: $(IR_MAP_DIR)/drops.txt scripts/ir_map.py
 	@test -n "$(IR_MAP_RUN)" || { echo "doc-ir: name the run of the layout, as IR_MAP_RUN=<run>"; exit 1; }
-	@python3 scripts/ir_map.py picture --dir $(IR_MAP_DIR) --rail $* --def $(BUILD)/final/$(TOP).def \
+	@python3 scripts/ir_map.py picture --dir $(IR_MAP_DIR) --rail $* --def $(IR_MAP_DEF) \
 	  --bumps $(IR_MAP_BUMPS) --scale $(IR_SCALE) --limit-pct $(IR_LIMIT_PCT) --run "$(IR_MAP_RUN)" --width 720 --out $@
 
 # Bumps without VDD_AO, which the solver and the table must each refuse
@@ -64,12 +69,12 @@ fault-irmap: $(IR_MAP_DIR)/activity.txt
 	@mkdir -p $(FAULTS)/irmap
 	@sed '/^VDD_AO /d' $(IR_MAP_BUMPS) > $(FAULTS)/irmap/bumps.txt
 	@! cmp -s $(IR_MAP_BUMPS) $(FAULTS)/irmap/bumps.txt || { echo "fault-irmap: no VDD_AO bump to take out"; exit 1; }
-	@if THREADS=$(PNR_THREADS) STAGE_DIR=$(FAULTS)/irmap STAGE_IN=$(BUILD)/eco/eco.odb SPEF=$(BUILD)/eco/eco.spef \
+	@if THREADS=$(PNR_THREADS) STAGE_DIR=$(FAULTS)/irmap STAGE_IN=$(IR_MAP_DB) SPEF=$(IR_MAP_SPEF) \
 	  ACTIVITY=$(IR_MAP_DIR)/activity.txt BUMPS=$(FAULTS)/irmap/bumps.txt $(PNR_RUN) scripts/ir_map.tcl \
 	  > $(FAULTS)/irmap/solve.log 2>&1; then \
 	  tail -5 $(FAULTS)/irmap/solve.log; echo "fault-irmap: the solver passed on a bad input"; exit 1; \
 	fi
-	@if python3 scripts/ir_map.py tables --dir $(FAULTS)/irmap --def $(BUILD)/final/$(TOP).def \
+	@if python3 scripts/ir_map.py tables --dir $(FAULTS)/irmap --def $(IR_MAP_DEF) \
 	  --bumps $(FAULTS)/irmap/bumps.txt --scale $(IR_SCALE) --limit-pct $(IR_LIMIT_PCT) > $(FAULTS)/irmap/tables.log 2>&1; then \
 	  tail -5 $(FAULTS)/irmap/tables.log; echo "fault-irmap: the table passed on a bad input"; exit 1; \
 	fi

@@ -6,7 +6,7 @@ include tools/sim.mk
 BUILD            ?= build
 TOP              ?= match_engine
 
-NETSIM_DIR        = $(BUILD)/netsim
+NETSIM_DIR       ?= $(BUILD)/netsim
 NETSIM_OUT       ?= $(NETSIM_DIR)
 NETSIM_NETLIST   ?= $(BUILD)/final/$(TOP).v
 NETSIM_DEF       ?= $(BUILD)/final/$(TOP).def
@@ -19,6 +19,9 @@ NETSIM_TOPS       = match_engine_tb netsim_monitor
 NETSIM_SCOPE      = match_engine_tb.dut.routed
 NETSIM_STUCK      = +stuck_256x128=u_macro +stuck_64x256=u_macro +stuck_128x64=u_macro
 NETSIM_BIST_FAIL ?= 3fff
+BENCH_DIR        ?= tb
+NETSIM_PLUSARGS  ?=
+NETSIM_VERDICT   ?=
 NETSIM_FAULTS     = $(NETSIM_DIR)/faults
 NETSIM_STEPS      = netsim-bist netsim-power
 NETSIM_FAULT_STEPS = netsim-fault-bist netsim-fault-power netsim-fault-timing
@@ -45,7 +48,7 @@ $(NETSIM_SDF): $(NETSIM_DIR)/sdf/inputs.sha256
 # Wrapper, forces and file list for the netlist
 netsim-setup:
 	@python3 scripts/netsim_setup.py --netlist $(NETSIM_NETLIST) --def $(NETSIM_DEF) --latency $(NETSIM_LATENCY) \
-	  --period-ps $(NETSIM_PERIODS) --out $(NETSIM_OUT)/setup
+	  --period-ps $(NETSIM_PERIODS) --bench $(BENCH_DIR)/match_engine_tb.sv --out $(NETSIM_OUT)/setup
 	@echo "netsim-setup: netlist sha256 $$(sha256sum $(NETSIM_NETLIST) | cut -d' ' -f1)"
 
 # Run the bench on the netlist with the slow corner's delays, then judge it: $(1) run, $(2) plusargs, $(3) verdict
@@ -55,7 +58,7 @@ define netsim_run
 	@echo "netsim: $(1) running"
 	@rm -f $(NETSIM_OUT)/$(1)/sim.status; start=$$(date +%s); \
 	{ $(call sim_netlist_timed,$(NETSIM_OUT)/setup/files.f,$(NETSIM_TOPS),$(NETSIM_SCOPE),$(NETSIM_SDF),$(NETSIM_OUT)/$(1)/violations.tsv) \
-	  $(2) 2>&1; echo $$? > $(NETSIM_OUT)/$(1)/sim.status; } | tee $(NETSIM_OUT)/$(1)/sim.log \
+	  $(2) $(NETSIM_PLUSARGS) 2>&1; echo $$? > $(NETSIM_OUT)/$(1)/sim.status; } | tee $(NETSIM_OUT)/$(1)/sim.log \
 	  | grep --line-buffered -E '^(BENCH |NETSIM |FIGURE |netsim: )' || true; \
 	echo "netsim: $(1) ran in $$(( $$(date +%s) - start )) s, exit $$(cat $(NETSIM_OUT)/$(1)/sim.status)"
 	@test "$$(cat $(NETSIM_OUT)/$(1)/sim.status)" = 0 || { tail -5 $(NETSIM_OUT)/$(1)/sim.log; exit 1; }
@@ -64,7 +67,7 @@ define netsim_run
 	@$(call sim_violations,$(NETSIM_OUT)/$(1)/violations.tsv,$(NETSIM_OUT)/$(1)/violations.txt) \
 	  || { echo "netsim: $(1): unreadable violation report"; exit 1; }
 	@python3 scripts/netsim_check.py --log $(NETSIM_OUT)/$(1)/sim.log \
-	  --violations $(NETSIM_OUT)/$(1)/violations.txt $(3)
+	  --violations $(NETSIM_OUT)/$(1)/violations.txt $(3) $(NETSIM_VERDICT)
 endef
 
 # BIST of all 14 macros with its cycle count, then BIST with a stuck cell in every macro

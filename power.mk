@@ -21,7 +21,9 @@ POWER_WORKLOADS      = photo peak
 POWER_STATES         = idle held
 POWER_RUNS           = $(POWER_WORKLOADS) $(POWER_STATES)
 POWER_FIGURES        = photo peak idle held off=held@VDD_AO
-POWER_BENCH          = tb/match_engine_tb.sv $(wildcard tb/match_engine_tb_*.svh) $(wildcard sim/macros/*.v)
+BENCH_DIR           ?= tb
+POWER_BENCH          = $(BENCH_DIR)/match_engine_tb.sv $(wildcard $(BENCH_DIR)/match_engine_tb_*.svh) \
+                       $(wildcard sim/macros/*.v)
 POWER_FAULTS         = $(POWER_DIR)/faults
 
 .PHONY: power-figures power-figures-faults
@@ -39,7 +41,7 @@ $(POWER_OUT)/layout.sha256: FORCE
 
 # File lists of the locked bench and of the state bench on the final netlist
 $(POWER_OUT)/workload/files.f: $(POWER_OUT)/netlist.sha256 $(POWER_BENCH) scripts/ir_map_bench.py scripts/signoff_netlist.py
-	@python3 scripts/ir_map_bench.py --netlist $(POWER_NETLIST) --out $(@D)
+	@python3 scripts/ir_map_bench.py --netlist $(POWER_NETLIST) --bench $(BENCH_DIR)/match_engine_tb.sv --out $(@D)
 
 $(POWER_OUT)/state/files.f: $(POWER_OUT)/netlist.sha256 scripts/power_state_tb.sv scripts/power_figures.py \
   scripts/signoff_netlist.py

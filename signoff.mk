@@ -7,6 +7,7 @@ SIGNOFF_NETLIST  ?= $(BUILD)/final/$(TOP).v
 SIGNOFF_DEF      ?= $(BUILD)/final/$(TOP).def
 SIGNOFF_DB       ?= $(BUILD)/eco/eco.odb
 SIGNOFF_FILELIST ?= $(FILELIST)
+SIGNOFF_RTL      ?= rtl
 SIGNOFF_LEF      ?= $(VIEW_DIR)/$(TOP).lef
 SIGNOFF_LIBS     ?= $(VIEW_LIBS)
 SIGNOFF_BUMPS     = $(BUILD)/pdn/bumps.txt
@@ -67,8 +68,9 @@ signoff-scan:
 	@grep -q '^SCAN PASS$$' $(SIGNOFF_OUT)/scan/sim.log
 
 # Known controls after reset, on the RTL
+RESET_DEFINES ?=
 signoff-reset:
-	$(call signoff_logged,$(SIGNOFF_OUT)/reset/sim.log,$(call sim_rtl,$(SIGNOFF_FILELIST),$(wildcard sim/macros/*.v sim/cells/*.v) scripts/signoff_reset_tb.sv,signoff_reset_tb),^(reset:|RESET |ERROR))
+	$(call signoff_logged,$(SIGNOFF_OUT)/reset/sim.log,$(call sim_rtl,$(SIGNOFF_FILELIST),$(RESET_DEFINES) $(wildcard sim/macros/*.v sim/cells/*.v) scripts/signoff_reset_tb.sv,signoff_reset_tb),^(reset:|RESET |ERROR))
 	@grep -q '^RESET PASS$$' $(SIGNOFF_OUT)/reset/sim.log
 
 # Utilization, outline, SLVT share and clock-tree slew of the final layout, one mode and corner at a time
@@ -132,9 +134,9 @@ fault-scan-isolation:
 # tok_tvalid of the core left undriven
 fault-reset:
 	@mkdir -p $(FAULTS)/reset
-	@cp rtl/core.sv $(FAULTS)/reset/core.sv
+	@cp $(SIGNOFF_RTL)/core.sv $(FAULTS)/reset/core.sv
 	@patch -s $(FAULTS)/reset/core.sv tests/faults/floating_tok_tvalid.patch
-	@sed 's#^rtl/core.sv$$#$(FAULTS)/reset/core.sv#' $(FILELIST) > $(FAULTS)/reset/files.f
+	@sed 's#^$(SIGNOFF_RTL)/core.sv$$#$(FAULTS)/reset/core.sv#' $(SIGNOFF_FILELIST) > $(FAULTS)/reset/files.f
 	$(call signoff_must_fail,reset,signoff-reset SIGNOFF_FILELIST=$(FAULTS)/reset/files.f,tok_tvalid unknown)
 
 # Two fifths of the cells on SLVT
@@ -220,29 +222,29 @@ netsim-ports:
 # Moving the token port registers onto the root-gated clock alone is masked by these terms, so it is no fault here.
 fault-ports:
 	@mkdir -p $(FAULTS)/ports
-	@sed '/assign clock_request/,/;/ s/ || image_busy//' rtl/control/engine_control.sv > $(FAULTS)/ports/engine_control.sv
-	@sed '/assign clock_request/ { s/= busy || /= /; s/ || tok_tvalid//; }' rtl/back/token_emitter.sv > $(FAULTS)/ports/token_emitter.sv
-	@! cmp -s rtl/control/engine_control.sv $(FAULTS)/ports/engine_control.sv || { echo "fault-ports: no image term to take out"; exit 1; }
-	@! cmp -s rtl/back/token_emitter.sv $(FAULTS)/ports/token_emitter.sv || { echo "fault-ports: no token terms to take out"; exit 1; }
-	@sed -e 's#^rtl/control/engine_control.sv$$#$(FAULTS)/ports/engine_control.sv#' \
-	  -e 's#^rtl/back/token_emitter.sv$$#$(FAULTS)/ports/token_emitter.sv#' $(FILELIST) > $(FAULTS)/ports/files.f
+	@sed '/assign clock_request/,/;/ s/ || image_busy//' $(SIGNOFF_RTL)/control/engine_control.sv > $(FAULTS)/ports/engine_control.sv
+	@sed '/assign clock_request/ { s/= busy || /= /; s/ || tok_tvalid//; }' $(SIGNOFF_RTL)/back/token_emitter.sv > $(FAULTS)/ports/token_emitter.sv
+	@! cmp -s $(SIGNOFF_RTL)/control/engine_control.sv $(FAULTS)/ports/engine_control.sv || { echo "fault-ports: no image term to take out"; exit 1; }
+	@! cmp -s $(SIGNOFF_RTL)/back/token_emitter.sv $(FAULTS)/ports/token_emitter.sv || { echo "fault-ports: no token terms to take out"; exit 1; }
+	@sed -e 's#^$(SIGNOFF_RTL)/control/engine_control.sv$$#$(FAULTS)/ports/engine_control.sv#' \
+	  -e 's#^$(SIGNOFF_RTL)/back/token_emitter.sv$$#$(FAULTS)/ports/token_emitter.sv#' $(SIGNOFF_FILELIST) > $(FAULTS)/ports/files.f
 	$(call signoff_must_fail,ports,signoff-ports SIGNOFF_FILELIST=$(FAULTS)/ports/files.f,token [0-9]+ of image [0-9]+ repeated)
 
 # SNAPSHOT request left out of the root enable, so that an idle engine misses it
 fault-ports-wake:
 	@mkdir -p $(FAULTS)/ports-wake
-	@sed '/assign clock_request/ s/ || snapshot_change//' rtl/control/engine_control.sv > $(FAULTS)/ports-wake/engine_control.sv
-	@! cmp -s rtl/control/engine_control.sv $(FAULTS)/ports-wake/engine_control.sv || { echo "fault-ports-wake: no snapshot term to take out"; exit 1; }
-	@sed 's#^rtl/control/engine_control.sv$$#$(FAULTS)/ports-wake/engine_control.sv#' $(FILELIST) > $(FAULTS)/ports-wake/files.f
+	@sed '/assign clock_request/ s/ || snapshot_change//' $(SIGNOFF_RTL)/control/engine_control.sv > $(FAULTS)/ports-wake/engine_control.sv
+	@! cmp -s $(SIGNOFF_RTL)/control/engine_control.sv $(FAULTS)/ports-wake/engine_control.sv || { echo "fault-ports-wake: no snapshot term to take out"; exit 1; }
+	@sed 's#^$(SIGNOFF_RTL)/control/engine_control.sv$$#$(FAULTS)/ports-wake/engine_control.sv#' $(SIGNOFF_FILELIST) > $(FAULTS)/ports-wake/files.f
 	$(call signoff_must_fail,ports-wake,signoff-ports SIGNOFF_FILELIST=$(FAULTS)/ports-wake/files.f,SNAPSHOT while idle: STATUS)
 
 # Analysis hold never set, so that the next analysis pass takes its first beat before the match pass has issued its
 # last pixel and then waits with it
 fault-ports-hold:
 	@mkdir -p $(FAULTS)/ports-hold
-	@sed "s/^      analysis_hold <= analysis_hold_next;/      analysis_hold <= 1'b0;/" rtl/front/pixel_input.sv > $(FAULTS)/ports-hold/pixel_input.sv
-	@! cmp -s rtl/front/pixel_input.sv $(FAULTS)/ports-hold/pixel_input.sv || { echo "fault-ports-hold: no analysis hold to take out"; exit 1; }
-	@sed 's#^rtl/front/pixel_input.sv$$#$(FAULTS)/ports-hold/pixel_input.sv#' $(FILELIST) > $(FAULTS)/ports-hold/files.f
+	@sed "s/^      analysis_hold <= analysis_hold_next;/      analysis_hold <= 1'b0;/" $(SIGNOFF_RTL)/front/pixel_input.sv > $(FAULTS)/ports-hold/pixel_input.sv
+	@! cmp -s $(SIGNOFF_RTL)/front/pixel_input.sv $(FAULTS)/ports-hold/pixel_input.sv || { echo "fault-ports-hold: no analysis hold to take out"; exit 1; }
+	@sed 's#^$(SIGNOFF_RTL)/front/pixel_input.sv$$#$(FAULTS)/ports-hold/pixel_input.sv#' $(SIGNOFF_FILELIST) > $(FAULTS)/ports-hold/files.f
 	$(call signoff_must_fail,ports-hold,signoff-ports SIGNOFF_FILELIST=$(FAULTS)/ports-hold/files.f,analysis beat [0-9]+ of stripe [0-9]+ taken)
 
 # Code lengths of a noise image whose green biased total passes 2^14 while the literal totals stay below it
@@ -259,9 +261,9 @@ signoff-codes:
 # Bias of the red alphabet taken one prepare step early, from the green alphabet's biased total
 fault-codes:
 	@mkdir -p $(FAULTS)/codes
-	@sed "/u_bias_gate/,/);/ s/prepare_step == 4'd1/prepare_step == (a == 1 ? 4'd0 : 4'd1)/" rtl/back/code_builder.sv > $(FAULTS)/codes/code_builder.sv
-	@! cmp -s rtl/back/code_builder.sv $(FAULTS)/codes/code_builder.sv || { echo "fault-codes: no bias enable to move"; exit 1; }
-	@sed 's#^rtl/back/code_builder.sv$$#$(FAULTS)/codes/code_builder.sv#' $(FILELIST) > $(FAULTS)/codes/files.f
+	@sed "/u_bias_gate/,/);/ s/prepare_step == 4'd1/prepare_step == (a == 1 ? 4'd0 : 4'd1)/" $(SIGNOFF_RTL)/back/code_builder.sv > $(FAULTS)/codes/code_builder.sv
+	@! cmp -s $(SIGNOFF_RTL)/back/code_builder.sv $(FAULTS)/codes/code_builder.sv || { echo "fault-codes: no bias enable to move"; exit 1; }
+	@sed 's#^$(SIGNOFF_RTL)/back/code_builder.sv$$#$(FAULTS)/codes/code_builder.sv#' $(SIGNOFF_FILELIST) > $(FAULTS)/codes/files.f
 	$(call signoff_must_fail,codes,signoff-codes SIGNOFF_FILELIST=$(FAULTS)/codes/files.f,code lengths of the red alphabet)
 
 # Footprint against release 1.0: die, rows, macros, pins, rail wiring, bumps and the abstract

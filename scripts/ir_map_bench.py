@@ -7,21 +7,22 @@ from pathlib import Path
 
 import signoff_netlist
 
-TESTBENCH = Path("tb/match_engine_tb.sv")
 MACRO_MODELS = Path("sim/macros")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--bench", default="tb/match_engine_tb.sv")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     out = Path(arguments.out)
     netlist = Path(arguments.netlist)
+    bench = Path(arguments.bench)
 
     # Check the sources, then write the cell models in every flavour
     macros = sorted(MACRO_MODELS.glob("*.v"))
-    missing = [str(path) for path in [netlist, TESTBENCH] if not path.is_file()]
+    missing = [str(path) for path in [netlist, bench] if not path.is_file()]
     if missing or len(macros) != 3:
         print(f"ir_map_bench: FAIL: missing {', '.join(missing) or 'macro models'}", flush=True)
         return 1
@@ -32,9 +33,9 @@ def main():
         return 1
 
     # List the include folder of the bench first
-    signoff_netlist.write_file_list(out / "files.f", models + macros + [netlist, TESTBENCH])
+    signoff_netlist.write_file_list(out / "files.f", models + macros + [netlist, bench])
     listed = (out / "files.f").read_text()
-    (out / "files.f").write_text(f"-I{TESTBENCH.parent.resolve()}\n{listed}")
+    (out / "files.f").write_text(f"-I{bench.parent.resolve()}\n{listed}")
     print(f"ir_map_bench: wrote {out / 'files.f'}: {len(models)} cell models, {len(macros)} macro models, {netlist}",
           flush=True)
     return 0

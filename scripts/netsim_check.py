@@ -17,6 +17,7 @@ SYNCHRONIZER = re.compile(r"(_sync\.stage1|_reset_sync\.stage2)\$")
 EVENT = re.compile(r"^netsim: event (.+) at (\d+) ps$")
 FIGURE = re.compile(r"^FIGURE (\w+) (\S+)$")
 STUCK = re.compile(r"^(\S+): bit 37 of word 0x[0-9A-Fa-f]+ stuck at 1$")
+CONFIG_ACCESS = re.compile(r"^netsim: CONFIG read ([0-9a-fxzXZ]{8}), wrote 00000001, read ([0-9a-fxzXZ]{8})$")
 OFF_SUMMARY = re.compile(r"^netsim: (\d+) periods off, (\d+) pin checks, (\d+) ring words compared, (\d+) errors$")
 
 
@@ -71,6 +72,15 @@ def check_bench(lines, arguments):
         if len(faulty) != arguments.stuck:
             raise Failure(f"{len(faulty)} macros with a stuck cell, expected {arguments.stuck}")
         say(f"{len(faulty)} macros with a stuck cell, BIST_FAIL {expected:04x} read as expected")
+
+    if arguments.config_access:
+        reads = [match.groups() for match in map(CONFIG_ACCESS.match, lines) if match]
+        if len(reads) != 1:
+            raise Failure(f"{len(reads)} CONFIG accesses in the log, expected one")
+        if reads[0] != ("00000000", "00000001"):
+            raise Failure(f"CONFIG read {reads[0][0]} after reset and {reads[0][1]} after a write of 1, "
+                          "expected 00000000 and 00000001")
+        say("CONFIG read 00000000 after reset and 00000001 after a write of 1")
 
 
 def read_events(lines):
@@ -132,6 +142,7 @@ def main():
     parser.add_argument("--figure", help="figure that the bench must print as a number")
     parser.add_argument("--bist-fail", help="expected BIST_FAIL in hex")
     parser.add_argument("--stuck", type=int, default=0, help="macros with a stuck cell")
+    parser.add_argument("--config-access", action="store_true", help="require the CONFIG write and read-back")
     arguments = parser.parse_args()
 
     # Judge the bench and the timing checks apart, so that a run shows every reason it fails

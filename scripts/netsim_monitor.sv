@@ -91,8 +91,42 @@ module netsim_monitor;
     end
   end
 
+  // Write CONFIG and read it back once the test has finished, with +config_access
+  // The bench's own AHB master runs the transfers, because no test drives the bus while the bench waits out its last
+  // 20 eng_clk cycles. Only a netlist with the CONFIG register takes the write.
+  localparam logic [11:0] CONFIG_ADDRESS = 12'h01C;
+  bit          config_access = 1'b0;
+  bit          config_done = 1'b0;
+  logic [31:0] config_reset;
+  logic [31:0] config_written;
+
+  initial begin
+    config_access = $test$plusargs("config_access");
+    if (config_access) begin
+      wait (match_engine_tb.test_done);
+      match_engine_tb.ahb_clear();
+      match_engine_tb.ahb_add_read(CONFIG_ADDRESS);
+      match_engine_tb.ahb_add_write(CONFIG_ADDRESS, 32'h0000_0001);
+      match_engine_tb.ahb_add_read(CONFIG_ADDRESS);
+      match_engine_tb.ahb_run();
+      config_reset = match_engine_tb.ahb_op_rdata[0];
+      config_written = match_engine_tb.ahb_op_rdata[2];
+      config_done = 1'b1;
+      $display("netsim: CONFIG read %08h, wrote 00000001, read %08h", config_reset, config_written);
+      if (config_reset !== 32'h0 || config_written !== 32'h1) begin
+        errors++;
+        $display("netsim: [%0.3f ns] CONFIG read %08h and then %08h, expected 00000000 and 00000001", $realtime,
+                 config_reset, config_written);
+      end
+    end
+  end
+
   // Judge at the end of the bench
   final begin
+    if (config_access && !config_done) begin
+      errors++;
+      $display("netsim: the CONFIG access did not finish before the end of the run");
+    end
     $display("netsim: %0d periods off, %0d pin checks, %0d ring words compared, %0d errors", periods, pin_checks,
              ring_checks, errors);
     if (errors == 0 && periods > 0)

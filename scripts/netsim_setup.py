@@ -118,6 +118,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--latency", help="mean register clock arrivals; without it the clocks reach the cells at once")
     parser.add_argument("--period-ps", nargs=2, type=int, metavar=("ENG", "FAB"), required=True)
+    parser.add_argument("--bench", default="tb/match_engine_tb.sv")
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -158,7 +159,7 @@ def main():
 
     # List the files with the bench last
     macros = sorted(Path("sim/macros").glob("*.v"))
-    bench = Path("tb/match_engine_tb.sv")
+    bench = Path(arguments.bench)
     write_file_list(out / "files.f", models + macros + [routed, wrapper, forces, HERE / "netsim_monitor.sv", bench])
     with open(out / "files.f", "a") as handle:
         handle.write(f"+incdir+{bench.parent.resolve()}\n")

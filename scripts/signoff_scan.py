@@ -138,6 +138,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--chains", help="file for the flops of every chain in shift order")
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -184,6 +185,14 @@ def main():
     write_file_list(out / "files.f", models + macros + [arguments.netlist, out / "signoff_scan_plan.sv",
                                                         HERE / "signoff_scan_tb.sv"])
     tag(f"wrote {out / 'signoff_scan_plan.sv'} and {out / 'files.f'}")
+
+    # List the flops of each chain, so that two netlists' chains can be compared
+    if arguments.chains:
+        lines = [f"{index} {position} {flop.name}" for index, chain in enumerate(chains)
+                 for position, flop in enumerate(chain["flops"])]
+        Path(arguments.chains).write_text("# Scan flops in shift order, written by scripts/signoff_scan.py\n"
+                                          + "".join(line + "\n" for line in lines))
+        tag(f"wrote {len(lines)} chain positions to {arguments.chains}")
     return 0
 
 
