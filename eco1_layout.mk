@@ -3,10 +3,11 @@
 ECO1_START       = $(BUILD)/final/$(TOP).def
 ECO1_START_SHA   = 67f3438d6663973ff485c462ad74ff58f04b9f4ef1ea4f9c7510e2041f883e46
 ECO1_LAYOUT      = flow/eco1/connections.txt flow/eco1/route.tcl flow/eco1/splice.py $(PNR_HOOKS) $(ECO_HOOKS)
-ECO1_OUT         = $(ECO1_DIR)/final/$(TOP)
+ECO1_STEM         = $(ECO1_DIR)/final/$(TOP)
 
 .PHONY: eco1-layout eco1-start-check
-eco1-layout: $(ECO1_OUT).gds $(ECO1_DIR)/final/eco1_report.txt $(ECO1_DIR)/work/report.txt $(ECO1_DIR)/work/clocks.txt
+eco1-layout: $(ECO1_STEM).gds $(ECO1_DIR)/final/eco1_report.txt $(ECO1_DIR)/work/report.txt $(ECO1_DIR)/work/clocks.txt \
+  $(ECO1_DIR)/start/report.txt
 
 # Check that the start layout is release 1.1's, as signoff-11 built it
 eco1-start-check: $(ECO1_START)
@@ -17,7 +18,7 @@ eco1-start-check: $(ECO1_START)
 # Wire the spares, holding every other net, and splice the new wiring into the start DEF
 $(ECO1_DIR)/work/inputs.sha256: $(ECO1_START) FORCE
 	$(call stamp,$(ECO1_START) $(ECO1_LAYOUT))
-$(ECO1_OUT).def: $(ECO1_DIR)/work/inputs.sha256 | eco1-start-check
+$(ECO1_STEM).def: $(ECO1_DIR)/work/inputs.sha256 | eco1-start-check
 	@echo "eco1: routing the patch"
 	@mkdir -p $(ECO1_DIR)/final
 	@START_DEF=$(ECO1_START) CONNECTIONS=flow/eco1/connections.txt STAGE_DIR=$(ECO1_DIR)/work \
@@ -27,21 +28,22 @@ $(ECO1_OUT).def: $(ECO1_DIR)/work/inputs.sha256 | eco1-start-check
 	  --changed $(ECO1_DIR)/work/changed_nets.txt --out $@
 
 # Check the spliced layout whole, and write its database and netlist
-$(ECO1_DIR)/final/eco1.odb $(ECO1_OUT).v &: $(ECO1_OUT).def flow/eco1/database.tcl $(ECO_HOOKS)
+$(ECO1_DIR)/final/eco1.odb $(ECO1_STEM).v &: $(ECO1_STEM).def flow/eco1/database.tcl $(ECO_HOOKS)
 	@echo "eco1: checking the spliced layout"
 	@FINAL_DIR=$(ECO1_DIR)/final STAGE_DIR=$(ECO1_DIR)/work $(PNR_RUN) flow/eco1/database.tcl \
 	  > $(ECO1_DIR)/work/database.log 2>&1 || { tail -20 $(ECO1_DIR)/work/database.log; exit 1; }
 	@grep '^report:' $(ECO1_DIR)/work/database.log
 
 # Tables of the spares used, the wire lengths and the shapes changed on each layer
-$(ECO1_DIR)/final/eco1_report.txt: $(ECO1_OUT).def flow/eco1/report.py $(BUILD)/final/spares.txt
+$(ECO1_DIR)/final/eco1_report.txt: $(ECO1_STEM).def flow/eco1/report.py $(BUILD)/final/spares.txt
 	@python3 flow/eco1/report.py --start $(ECO1_START) --final $< --connections flow/eco1/connections.txt \
 	  --spares $(BUILD)/final/spares.txt --changed $(ECO1_DIR)/work/changed_nets.txt --out $@ | tail -1
 
-# Time the patched layout, with the new registers and the hit path, on its extracted wires
+# Time the patched layout, with the new registers and the hit path, on its extracted wires, and keep the SPEF
+$(ECO1_DIR)/final/eco1.spef: $(ECO1_DIR)/work/report.txt
 $(ECO1_DIR)/work/report.txt: $(ECO1_DIR)/final/eco1.odb flow/eco1/timing.tcl flow/load.tcl flow/report.tcl $(PNR_HOOKS) $(CONSTRAINTS)
 	@echo "eco1: timing"
-	@STAGE_IN=$< STAGE_DIR=$(@D) $(PNR_RUN) flow/eco1/timing.tcl > $(@D)/timing.log 2>&1 \
+	@STAGE_IN=$< STAGE_DIR=$(@D) SPEF_FILE=$(ECO1_DIR)/final/eco1.spef $(PNR_RUN) flow/eco1/timing.tcl > $(@D)/timing.log 2>&1 \
 	  || { tail -20 $(@D)/timing.log; exit 1; }
 	@grep '^report:' $(@D)/timing.log
 
@@ -51,8 +53,15 @@ $(ECO1_DIR)/work/clocks.txt: $(ECO1_DIR)/final/eco1.odb flow/clocks.tcl flow/rep
 	@cat $@
 
 # GDS, with the kit's cell layouts merged in
-$(ECO1_OUT).gds: $(ECO1_OUT).def flow/gds.py
+$(ECO1_STEM).gds: $(ECO1_STEM).def flow/gds.py
 	@echo "gds: streaming $@"
 	@$(KLAYOUT) -rd def_file=$< -rd gds=$@ -rd platform=$(PLATFORM_DIR) -r flow/gds.py \
 	  > $(ECO1_DIR)/final/gds.log 2>&1 || { tail -20 $(ECO1_DIR)/final/gds.log; exit 1; }
 	@tail -1 $(ECO1_DIR)/final/gds.log
+
+# Time the start layout the same way, for the figures beside release 1.1
+$(ECO1_DIR)/start/report.txt: $(BUILD)/eco/eco.odb flow/eco1/timing.tcl flow/load.tcl flow/report.tcl $(PNR_HOOKS) $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	@START_ONLY=1 STAGE_IN=$< STAGE_DIR=$(@D) SPEF_FILE=$(@D)/start.spef $(PNR_RUN) flow/eco1/timing.tcl > $(@D)/timing.log 2>&1 \
+	  || { tail -20 $(@D)/timing.log; exit 1; }
+	@grep '^report: \(s5_hit\|ahb\)' $(@D)/timing.log

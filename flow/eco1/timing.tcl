@@ -10,8 +10,8 @@ time_as_signoff
 
 # Time the layout on its extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/eco1.spef
-read_spef $stage_dir/eco1.spef
+write_spef $::env(SPEF_FILE)
+read_spef $::env(SPEF_FILE)
 read_sdc $::env(SDC)
 report_stage eco1 $stage_dir
 report_clock_trees $stage_dir/trees.txt
@@ -20,8 +20,28 @@ set limit_misses [regexp -all {\(VIOLATED\)} [read [set handle [open $stage_dir/
 close $handle
 puts "report: slew and load limits missed at $limit_misses pins"
 
-# Stop here for the start layout, which times the same way for comparison
-if {[info exists ::env(START_ONLY)]} { return }
+# Report the paths that the patch joins, in both layouts
+proc path_slack {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1]
+  expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}
+}
+set handle [open $stage_dir/shared_paths.txt w]
+foreach {label args} {
+  "s5_hit, setup" {-to [get_pins -of_objects [get_cells {u_core/u_back_end.u_token_emitter.s5_hit$_DFFE_PP_}] -filter "direction==input && name==D"] -path_delay max}
+  "s5_hit, hold" {-to [get_pins -of_objects [get_cells {u_core/u_back_end.u_token_emitter.s5_hit$_DFFE_PP_}] -filter "direction==input && name==D"] -path_delay min}
+  "ahb_hrdata[0], setup" {-to [get_ports {ahb_hrdata[0]}] -path_delay max}
+  "ahb_hrdata[0], hold" {-to [get_ports {ahb_hrdata[0]}] -path_delay min}
+  "ahb_hwdata[0], setup" {-from [get_ports {ahb_hwdata[0]}] -path_delay max}
+  "ahb_hwdata[0], hold" {-from [get_ports {ahb_hwdata[0]}] -path_delay min}
+} {
+  set slack [path_slack {*}[subst $args]]
+  puts $handle "$label: $slack ps"
+  puts "report: $label slack $slack ps"
+}
+close $handle
+
+# Stop here for the start layout, which is timed the same way for comparison
+if {[info exists ::env(START_ONLY)]} { exit 0 }
 
 # Report each new register against the other sinks of its clock net
 proc pin_slack {pin min_max} {
