@@ -5,9 +5,11 @@ The plan of the match engine was reviewed before design work began, by
 reviewers who had only the requirements and the plan and whose task was to
 break it with concrete cases. Findings R1 to R13 are those of the Design
 review of the match engine plan. Findings S1 to S6 come from a second reading
-of the corrected plan, and G1 to G3 from the review of the clock-gating plan
-of release 1.1. Every fix below is in :doc:`specification`,
-:doc:`interface`, :doc:`units` or :doc:`floorplan`.
+of the corrected plan, G1 to G3 from the review of the clock-gating plan
+of release 1.1, and E1 to E5 from the review of the plan of the metal-only
+ECO of release 1.2. Every fix below is in :doc:`specification`,
+:doc:`interface`, :doc:`units` or :doc:`floorplan`, or for E1 to E5 in the
+ECO's patches, scripts and sign-off configuration.
 
 Bench runs are named by their ``test`` argument. A finding stays open until
 the run that covers it has passed, and you will find each run's record in
@@ -286,3 +288,77 @@ Clock gating, release 1.1
        code-length and BIST checks, including the read and write of one word
        in one cycle)
 
+
+Metal-only ECO eco1, release 1.2
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The crossing from the always-on start copy of ``CACHE_OFF`` to the
+       engine's capture flop had no entry, because the qualified entry of the
+       size copy names only ``start_width`` and ``start_height``. In
+       ``shift`` the spare flop has no scan multiplexer to hold its input,
+       so a qualified entry does not hold there.
+     - serious
+     - The ECO's configuration has a qualified entry for the pair in
+       ``func``, ``off`` and ``bist``, an entry of its own for ``shift`` (the
+       capture flop is outside every chain and unused in shift), and the
+       capture flop in the entry of the reset arcs into ``cfg_width``,
+       because it takes the same engine reset term.
+     - ``crossings`` in the ECO's sign-off run
+   * - E2
+     - A gate on the D pin of ``s5_hit`` is not the RTL. The s5 bank loads on
+       ``advance`` without a clock gate, so the D pin is ``advance ? compare
+       : s5_hit``, and gating it changes the next state while ``advance`` is
+       low. It would also lengthen ``advance``, which enables six stages and
+       the 1,024-bit cache.
+     - serious
+     - An AO22 of group 11 forces the equality term of pixel bits 8 to 15
+       to 0 ahead of the hold multiplexer. That term had the most setup
+       slack of the five inputs of the last AND (+286.8 ps at SS in release
+       1.1, from ``flow/eco1/hit_terms.tcl``).
+     - ``equiv`` and ``slack`` in the ECO's sign-off run, and
+       ``make eco1-equiv``
+   * - E3
+     - ``test_ahb`` expects 0 from 0x01C after a write of all ones, so the
+       release 1.1 testbench rejects the register, and a free bit of a size
+       word would turn the cache off for a release 1.1 driver that writes
+       stray upper bits.
+     - serious
+     - ``CONFIG`` takes the unused word 0x01C. ``eco/eco1/tb.patch`` changes
+       that one expectation and adds the cache-off cases to the existing
+       runs: reset value, read-back and unused bits, a write during an image,
+       back-to-back images with the bit toggled, and photo with the bit at 1
+       against the model with no cache token and the cache code lengths at 0.
+     - ``bench`` and ``goals`` (cache-off match cycles) in the ECO's sign-off
+       run
+   * - E4
+     - ``CONFIG`` is a port register (its D comes from ``ahb_hwdata[0]`` and
+       its Q feeds ``ahb_hrdata[0]``), so a spare flop clocked from wherever
+       its group stands can miss the port skew limit.
+     - serious
+     - The ``CONFIG`` flop is the flop of band group 25, the group nearest
+       the AHB decode, on ``clknet_leaf_4_fab_clk``, the leaf of the address
+       and write-strobe registers. The start copy takes group 26 on a leaf
+       of the start bank's gated clock.
+     - ``clocks`` (port skew) in the ECO's sign-off run
+   * - E5
+     - Sign-off's lock requires each configuration to include the locked
+       limits of its own name, and the bench, coverage, mutants, the RTL
+       check and the gate simulation read the design file, so a configuration
+       that reused ``design.json`` would check the ECO's netlist against the
+       release 1.1 RTL.
+     - serious
+     - The ECO's configuration ``signoff/match_engine_eco1.toml`` includes
+       ``signoff/match_engine_eco1.limits.toml`` and
+       ``designs/match_engine_eco1.json``, which names the patched copies in
+       ``build/eco1/src``.
+     - ``lock`` and ``rtl`` in the ECO's sign-off run

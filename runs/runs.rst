@@ -10,7 +10,7 @@ routes, because the timer took the extraction only through a SPEF from
 Overflow counts gcell edges short of real tracks. Cell area leaves out
 macros, taps and fillers, and utilization counts cells, taps and macros over
 the core (49,726 um² up to ``signoff-8``, 47,036 um² from ``eco-3`` on). Runs
-from ``eco-4`` on are of release 1.1, and ``cacheoff-1`` is of release 1.2.
+from ``eco-4`` on are of release 1.1, and ``cacheoff-1`` and ``eco1-1`` are of release 1.2.
 
 The records of the runs are in this folder: ``multiplier_candidates.rst``,
 ``place-1.rst``, ``place-3.rst``, ``ir_estimate.rst``, ``cts-1.rst``,
@@ -21,7 +21,8 @@ The records of the runs are in this folder: ``multiplier_candidates.rst``,
 ``signoff-10.rst``, which also records ``release-1``, ``python-check-1.rst``,
 ``gating-1.rst``, ``eco-6.rst``, which also records ``eco-4`` and ``eco-5``,
 ``power-2.rst``, which also records ``power-1``, ``correlation-1.rst``,
-``signoff-11.rst``, which also records ``release-2``, and ``cacheoff-1.rst``.
+``signoff-11.rst``, which also records ``release-2``, ``powerup-1.rst``,
+``mutants-3.rst``, ``cacheoff-1.rst`` and ``eco1-1.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -527,6 +528,26 @@ The records of the runs are in this folder: ``multiplier_candidates.rst``,
      - 0
      - 9,823
      - 51.5%
+   * - powerup-1
+     - power-up through ``power_control`` from a random engine state on the RTL, 32 start-state seeds, and the ``engine_waking`` term taken out of the reset window, release 1.1
+     - 32 seeds passed; the fault failed the 10 seeds that leave the window to ``engine_waking``
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - mutants-3
+     - second mutant draw (``--seed 2``) on release 1.1; the bench compares the cycles and counters of every image with both streams always ready with release 1.0
+     - 27 of 30 and 16 of 20 caught (25 and 14 before); default draw 28 of 30 and 17 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - cacheoff-1
      - release 1.2 bench with the ``CACHE_OFF`` cases, on the patched RTL: design, bench, coverage and mutants
      - bench 16 of 16, ``photo`` with ``CACHE_OFF`` 2.61 cycles a pixel; lines 99.06%, branches 98.64%; mutants 28 of 30, 16 of 20
@@ -537,3 +558,13 @@ The records of the runs are in this folder: ``multiplier_candidates.rst``,
      -
      -
      -
+   * - eco1-1
+     - ECO stage on the final DEF of release 1.1: 16 spare cells of groups 25, 26 and 11 wired on M1 to M4 with every other net held; sign-off's slack, electrical, structure, crossings, frozen, equiv and rtl checks on it
+     - 35 nets routed, 0 markers, 0 wiring faults; those checks passed
+     - +23.8
+     - 0
+     - +11.1
+     -
+     - 0
+     - 9,823
+     - 51.5%
