@@ -2,7 +2,8 @@
 
 ECO1_START       = $(BUILD)/final/$(TOP).def
 ECO1_START_SHA   = 67f3438d6663973ff485c462ad74ff58f04b9f4ef1ea4f9c7510e2041f883e46
-ECO1_LAYOUT      = flow/eco1/connections.txt flow/eco1/route.tcl flow/eco1/splice.py $(PNR_HOOKS) $(ECO_HOOKS)
+ECO1_LAYOUT      = flow/eco1/connections.txt flow/eco1/connect.tcl flow/eco1/route.tcl flow/eco1/splice.py \
+                   $(PNR_HOOKS) $(ECO_HOOKS)
 ECO1_STEM         = $(ECO1_DIR)/final/$(TOP)
 
 .PHONY: eco1-layout eco1-start-check
@@ -27,12 +28,18 @@ $(ECO1_STEM).def: $(ECO1_DIR)/work/inputs.sha256 | eco1-start-check
 	@python3 flow/eco1/splice.py --start $(ECO1_START) --routed $(ECO1_DIR)/work/route.def \
 	  --changed $(ECO1_DIR)/work/changed_nets.txt --out $@
 
-# Check the spliced layout whole, and write its database and netlist
-$(ECO1_DIR)/final/eco1.odb $(ECO1_STEM).v &: $(ECO1_STEM).def flow/eco1/database.tcl $(ECO_HOOKS)
-	@echo "eco1: checking the spliced layout"
-	@FINAL_DIR=$(ECO1_DIR)/final STAGE_DIR=$(ECO1_DIR)/work $(PNR_RUN) flow/eco1/database.tcl \
-	  > $(ECO1_DIR)/work/database.log 2>&1 || { tail -20 $(ECO1_DIR)/work/database.log; exit 1; }
+# Apply the patch to release 1.1's database, check the layout whole, and write the database and netlist
+# The database must write back exactly the spliced DEF.
+$(ECO1_DIR)/final/eco1.odb $(ECO1_STEM).v &: $(ECO1_STEM).def $(BUILD)/eco/eco.odb flow/eco1/database.tcl \
+  flow/eco1/connect.tcl flow/eco1/connections.txt $(ECO_HOOKS)
+	@echo "eco1: applying the patch to release 1.1's database"
+	@START_DB=$(BUILD)/eco/eco.odb CONNECTIONS=flow/eco1/connections.txt FINAL_DIR=$(ECO1_DIR)/final \
+	  STAGE_DIR=$(ECO1_DIR)/work $(PNR_RUN) flow/eco1/database.tcl > $(ECO1_DIR)/work/database.log 2>&1 \
+	  || { tail -20 $(ECO1_DIR)/work/database.log; exit 1; }
 	@grep '^report:' $(ECO1_DIR)/work/database.log
+	@cmp -s $(ECO1_DIR)/work/check.def $(ECO1_STEM).def \
+	  || { echo "eco1: the database does not write back the spliced DEF ($(ECO1_DIR)/work/check.def)"; exit 1; }
+	@echo "eco1: the database writes back the spliced DEF exactly"
 
 # Tables of the spares used, the wire lengths and the shapes changed on each layer
 $(ECO1_DIR)/final/eco1_report.txt: $(ECO1_STEM).def flow/eco1/report.py $(BUILD)/final/spares.txt

@@ -17,9 +17,11 @@ X with the slow corner's SDF, failed with it on release 1.1's netlist
 The image is ``second`` in ``test=bist``, after BIST of all macros and a
 power cycle. Its tokens matched the model's stream, so the function held,
 but the engine read 86 fewer chain entries and finished 67 cycles sooner.
-The search's reads depend on state that no reset sets (the hash heads after
-BIST and the chain walker's marks), and a netlist that starts from X and has
-delays settles that state differently from the RTL, which starts from 0.
+The likely cause, not shown, is state that no reset sets and that the
+search reads (the hash heads after BIST, and the chain walker's marks, which
+sign-off's RTL check also proves only by random runs): a netlist that starts
+from X with delays can settle it differently from the RTL, which starts from
+0.
 
 The netlist simulations of ``netsim.mk`` therefore run the bench with
 ``+release_timing=off``: the bench still prints the measured figures of each

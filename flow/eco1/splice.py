@@ -66,8 +66,14 @@ for name, entry in start_entries:
     else:
         entries.append(entry)
         kept += 1
-added = [name for name in changed if name in wanted]
-entries.extend(routed[name] for name in added)
+added = [plain(name) for name, _ in routed_entries if plain(name) in wanted]
+raw_names = {plain(name): name for name, _ in routed_entries}
+
+# Keep the nets in name order, as the DEF writer does
+if [name for name, _ in start_entries] != sorted(name for name, _ in start_entries):
+    sys.exit(f"splice: the nets of {args.start} are not in name order")
+entries = [entry for _, entry in sorted(
+    [(name, entry) for (name, _), entry in zip(start_entries, entries)] + [(raw_names[name], routed[name]) for name in added])]
 with open(args.out, "w") as handle:
     handle.write(head)
     handle.write(f"NETS {len(entries)} ;\n")
