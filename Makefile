@@ -6,6 +6,7 @@ include tools/tools.mk
 -include netsim.mk
 -include handoff.mk
 -include exceptions.mk
+-include runs.mk
 .DEFAULT_GOAL := all
 
 TOP          = match_engine

@@ -20,7 +20,7 @@ SIGNOFF_STEPS     = signoff-scan signoff-reset signoff-layout signoff-power sign
 FAULT_STEPS       = fault-scan-chain fault-scan-isolation fault-reset fault-layout fault-power fault-ir fault-views \
                     fault-views-cover fault-views-related fault-views-arc handoff-sdc-fault pin-table-fault \
                     exceptions-fault fault-irmap netsim-faults fault-ports fault-ports-wake \
-                    fault-ports-hold fault-codes fault-footprint power-figures-faults
+                    fault-ports-hold fault-netsim-ports fault-codes fault-footprint power-figures-faults
 
 .PHONY: signoff-scripts signoff-scripts-faults signoff-layout-session $(SIGNOFF_STEPS) $(FAULT_STEPS)
 
@@ -203,7 +203,7 @@ doc/layout.png: $(BUILD)/eco/eco.png scripts/shrink_picture.py
 # Stream ports while the engine idles with a token held or a beat offered, on the RTL and the final netlist
 PORTS_OUT = $(SIGNOFF_OUT)/ports
 
-.PHONY: signoff-ports netsim-ports fault-ports fault-ports-wake fault-ports-hold
+.PHONY: signoff-ports netsim-ports fault-ports fault-ports-wake fault-ports-hold fault-netsim-ports
 
 signoff-ports:
 	@python3 scripts/signoff_ports.py --filelist $(SIGNOFF_FILELIST) --out $(PORTS_OUT)/rtl
@@ -244,6 +244,13 @@ fault-ports-hold:
 	@! cmp -s rtl/front/pixel_input.sv $(FAULTS)/ports-hold/pixel_input.sv || { echo "fault-ports-hold: no analysis hold to take out"; exit 1; }
 	@sed 's#^rtl/front/pixel_input.sv$$#$(FAULTS)/ports-hold/pixel_input.sv#' $(FILELIST) > $(FAULTS)/ports-hold/files.f
 	$(call signoff_must_fail,ports-hold,signoff-ports SIGNOFF_FILELIST=$(FAULTS)/ports-hold/files.f,analysis beat [0-9]+ of stripe [0-9]+ taken)
+
+# Hold term of the tok_tvalid register tied to a spare tie cell in a copy of the final netlist, so that a token
+# waiting at the pins is dropped before tok_tready
+fault-netsim-ports:
+	@python3 tests/faults/netlist_faults.py cut_token_hold $(SIGNOFF_NETLIST) $(FAULTS)/netsim-ports/$(TOP).v
+	$(call signoff_must_fail,netsim-ports,netsim-ports SIGNOFF_NETLIST=$(FAULTS)/netsim-ports/$(TOP).v,\
+	  token [0-9]+ of image [0-9]+ dropped or changed before tok_tready)
 
 # Code lengths of a noise image whose green biased total passes 2^14 while the literal totals stay below it
 CODES_OUT = $(SIGNOFF_OUT)/codes

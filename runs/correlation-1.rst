@@ -61,7 +61,9 @@ reads (25.4 ps at SS, 7.9 ps at FF)::
     report: func at slow, worst setup slack 25.4 ps, worst hold slack 26.6 ps, model written to ...
     report: func at fast, worst setup slack 222.6 ps, worst hold slack 7.9 ps, model written to ...
 
-The scripts that ran the sessions are not in the repository.
+The scripts that ran these sessions were not committed. The release 1.1
+sessions are now scripted in ``scripts/timer_correlation.tcl`` and
+``scripts/timer_correlation.py`` (see "Reproduced at release 1.1" below).
 
 Agreement
 ---------
@@ -173,6 +175,47 @@ at ``addr_in[4]``), all but 0.1 ps of it from the extraction, against 8.0 ps
 at 1.0. It is no longer the worst path into its
 endpoint: sign-off's worst at ``addr_in[4]`` is +59.6 ps, from
 ``u_chain_walker.g_lane[2].u_lane.check[5]``.
+
+Reproduced at release 1.1
+-------------------------
+
+You can make the release 1.1 columns of the tables above again, with the
+release 1.0 path at 1.1, from a build of release 1.1 and a sign-off slack
+run on it::
+
+    signoff run signoff/match_engine.toml --only slack --out build/signoff-slack
+    make correlation-tables
+
+``scripts/timer_correlation.tcl`` is one session, and
+``scripts/timer_correlation.py`` (``runs.mk``) runs 72 of them at four
+threads, in about 25 minutes, and writes ``build/correlation/tables.rst``.
+For each mode and check it runs the four layout tool sessions, then one
+session on sign-off's own inputs, then the four layout tool sessions again at
+the union of all five worst lists and the paths of sign-off's report. The
+session on sign-off's inputs runs in the open timer. It reads the layout
+export, the Liberty copies and the extraction that the sign-off run left in
+its folder, and the committed SDC as sign-off reads it (extraction before and
+after the constraints, propagated clocks, on-chip variation, recovery,
+removal and gating checks). It gives sign-off's slack at the endpoints that
+sign-off's own report leaves out.
+
+The script fails unless that session's worst slack equals sign-off's figure
+of the mode and corner, and its slack agrees within 0.1 ps with the five
+worst paths of sign-off's setup or hold report and is no larger than any
+other path there. It also fails when a session ends with an error or has
+more than 1,000 drivers without parasitics (366 to 387 here, the unread
+inputs, tie cells and spare cells). A session is run again only when its
+command, inputs or script change.
+
+The sign-off run was ``--only slack`` rather than
+``--only slack,electrical,clocks``, with the same figures::
+
+    figures: period_ns=0.909 setup_slack_ns=0.030253 hold_slack_ns=0.011414
+
+Every release 1.1 figure of the four tables above came out as recorded, to
+the digit shown, and so did sign-off's +59.6 ps at ``addr_in[4]``. The
+release 1.0 columns were not run again, because no release 1.0 database is
+kept.
 
 Not checked
 -----------

@@ -23,7 +23,9 @@ misses in ``signoff/pending`` and still run in CI.
 Two further comparisons ran on scratch copies of the design, with scripts
 that are not in the repository: a renamed copy of release 1.0 ran beside
 release 1.1 under the locked bench, and every output pin was compared at each
-edge of both clocks, in all twelve runs and with seeds 1 to 3. No output pin
+edge of both clocks, in all twelve runs and with seeds 1 to 3. The output pin
+part of that comparison is now repeated by a committed script (see
+"Survivors beside the release" below). No output pin
 differed outside a reset. Inside a held reset, ``done_toggle`` and
 ``snapshot_done_toggle`` took their reset one edge later, because the reset
 window is registered. The same comparison with a separate root gate for each
@@ -86,6 +88,58 @@ mutant  change                                            answer
 
 The own scripts don't count toward sign-off's mutant bars, so 90 and 105
 stay survivors there. The locked bench can't be given a test.
+
+Survivors beside the release
+----------------------------
+
+``scripts/survivor_pins.py`` writes each survivor as an edit of a copy of
+the RTL, renames the copy's modules and runs it beside the release under
+all twelve runs of the locked bench. ``scripts/survivor_twin.sv`` is bound
+into the release and compares every output pin of the two at each edge of
+both clocks. The edits follow the changes in sign-off's ``mutants.csv``.
+Two controls show the comparison working. The release beside its own copy
+must show no difference, and a copy whose ``ID`` register reads
+``0x4C5A4D30`` must differ in ``test=ahb``. The same command runs the RTL
+of release 1.0 (commit ``f37f3c2``) beside the release::
+
+    make survivor-pins
+    make survivor-pins SURVIVOR_SEED=2 SURVIVOR_OUT=build/survivors-2
+
+``make survivor-pins-fault`` gives the release copy the ``ID`` change and
+sees the script fail with ``the release differs from its own copy``.
+
+Result on release 1.1 with bench seed 1 (``build/survivors/table.rst``):
+
+=======  ==========================================  ====================  ===================
+copy     change                                      runs with a           differing pin
+                                                     difference (of 12)    samples outside a
+                                                                           reset
+=======  ==========================================  ====================  ===================
+release  none                                        0                     0
+id       ``ID`` reads ``0x4C5A4D30``                 5                     994
+11       clamp enable inverted at ``scan_out[2]``    0                     0
+23       ``drain != drain_held`` dropped             0                     0
+90       red alphabet's bias one step early          0                     0
+99       ``analysis_pass`` stuck at 1                0                     0
+102      ``step`` cleared outside WAIT               0                     0
+105      ``analysis_hold`` never set                 6                     208,915
+1.0      RTL of ``f37f3c2``                          0                     0
+=======  ==========================================  ====================  ===================
+
+Bench seeds 2 and 3 gave the same runs with a difference, with 212,291 and
+222,340 samples outside a reset for mutant 105 and 990 and 966 for the ``ID``
+control.
+
+Mutants 11, 23, 90, 99 and 102 changed no output pin in any run, which
+agrees with the answers above. This is a simulation of the locked bench's
+inputs, not a proof. Mutant 105 changed ``pix_tready``, ``tok_*``,
+``ahb_hrdata`` and ``pm_power_ack`` in six runs (``photo``, ``stalls``,
+``edges``, ``eng_reset``, ``fab_reset``, ``power``). Its beats and tokens
+move to other cycles, and the bench still passes because it checks the
+order and content of the transfers, not their cycles. Release 1.0 changed
+no output pin in any run, as the scratch comparison found. The comparison
+of the internal toggles (``done_toggle``, ``snapshot_done_toggle``) and the
+run with a separate root gate for each unit are not part of the script.
 
 What was not run
 ----------------

@@ -92,7 +92,64 @@ def remove_clamp(text):
     return text[:match.start()] + changed + text[match.end():], f"clamp {name} replaced by a buffer on its data input"
 
 
-FAULTS = {"break_chain": break_chain, "gate_scan_clamps": gate_scan_clamps, "remove_clamp": remove_clamp}
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "L", "H"}
+SEQUENTIAL = re.compile(r"(SDFH|DFF|ICG|fake)")
+
+
+def drivers(text):
+    """Index every net by the cell that drives it, as master, name and pin connections."""
+    index = {}
+    for match in re.finditer(r"^ (\w+) \\?(\S+)\s*\((.*?)\);\n", text, re.S | re.M):
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3))}
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                index[net] = (match.group(1), match.group(2), pins)
+    return index
+
+
+def feeds_back(index, net, own, depth):
+    """Tell whether a net depends on the flop output own through at most depth gates."""
+    if net == own:
+        return True
+    if depth == 0 or net not in index:
+        return False
+    master, _name, pins = index[net]
+    if SEQUENTIAL.match(master):
+        return False
+    return any(feeds_back(index, source, own, depth - 1) for pin, source in pins.items() if pin not in OUTPUT_PINS)
+
+
+def cut_token_hold(text):
+    """Tie the hold term of the tok_tvalid register to a spare tie cell, so that a waiting token is dropped.
+
+    The hold term is the one input of the register's D gate that its own QN reaches, within six gates."""
+    found = re.search(r"^ SDFH\w+ \\(u_core/\S*\.u_token_output\.main_valid\S*) ", text, re.M)
+    tie = re.search(r"^ TIELO\w+ \\u_core/spare_\d+_tie\s*\(\.L\(([^()]*)\)\);", text, re.M)
+    if not found or not tie:
+        raise SystemExit("netlist_faults: no tok_tvalid register or no spare tie cell in u_core")
+    flop = dict(re.findall(r"\.(\w+)\(([^()]*)\)", statement(text, found.group(1)).group(0)))
+    own = flop["QN"].strip()
+    index = drivers(text)
+    if flop["D"].strip() not in index:
+        raise SystemExit(f"netlist_faults: nothing drives D of {found.group(1)}")
+    _master, gate, pins = index[flop["D"].strip()]
+    held = {net for pin, net in pins.items() if pin not in OUTPUT_PINS and feeds_back(index, net, own, 6)}
+    if len(held) != 1:
+        raise SystemExit(f"netlist_faults: {len(held)} inputs of {gate} carry the hold term of {found.group(1)}")
+
+    # Move every pin on the hold term to the tie net
+    net = held.pop()
+    tied = [pin for pin, source in pins.items() if source == net and pin not in OUTPUT_PINS]
+    match = statement(text, gate)
+    changed = match.group(0)
+    for pin in tied:
+        changed = re.sub(rf"\.{pin}\([^()]*\)", lambda _: f".{pin}({tie.group(1)})", changed)
+    return (text[:match.start()] + changed + text[match.end():],
+            f"pin {', '.join(tied)} of {gate}, the hold term of {found.group(1)}, tied to {tie.group(1).strip()}")
+
+
+FAULTS = {"break_chain": break_chain, "cut_token_hold": cut_token_hold, "gate_scan_clamps": gate_scan_clamps,
+          "remove_clamp": remove_clamp}
 
 
 def main():

@@ -1,0 +1,46 @@
+# Scripts behind the run records
+
+include tools/sim.mk
+
+BUILD ?= build
+TOP   ?= match_engine
+
+.PHONY: correlation-tables survivor-pins survivor-pins-fault
+
+# Layout tool sessions against sign-off's timer on the same layout (runs/correlation-1.rst)
+# Sign-off's own figures come from its slack run, whose layout export, Liberty copies and extraction the open timer
+# reads again to give the slack at endpoints beyond sign-off's report.
+CORRELATION_DB      ?= $(BUILD)/eco/eco.odb
+CORRELATION_SPEF    ?= $(BUILD)/eco/eco.spef
+CORRELATION_SIGNOFF ?= $(BUILD)/signoff-slack
+CORRELATION_OUT     ?= $(BUILD)/correlation
+CORRELATION_MODES   ?= func off shift bist
+OPEN_TIMER           = openroad -no_init -no_splash -exit -threads 4
+
+correlation-tables: PNR_THREADS = 4
+correlation-tables:
+	@python3 scripts/timer_correlation.py --timer '$(PNR_RUN)' --open-timer '$(OPEN_TIMER)' --db $(CORRELATION_DB) \
+	  --spef $(CORRELATION_SPEF) --signoff-dir $(CORRELATION_SIGNOFF) --modes $(CORRELATION_MODES) --out $(CORRELATION_OUT)
+
+# Mutant survivors and release 1.0 beside the release under the locked bench, every output pin compared
+# (runs/gating-1.rst)
+SURVIVOR_OUT    ?= $(BUILD)/survivors
+SURVIVOR_COMMIT ?= f37f3c2
+SURVIVOR_SEED   ?= 1
+SURVIVOR_SIM  = $(call sim_rtl,{files},$(wildcard sim/macros/*.v sim/cells/*.v) +incdir+tb tb/match_engine_tb.sv,match_engine_tb)
+
+survivor-pins:
+	@python3 scripts/survivor_pins.py --filelist $(FILELIST) --design design.json --simulator '$(SURVIVOR_SIM)' \
+	  --commit $(SURVIVOR_COMMIT) --seed $(SURVIVOR_SEED) --out $(SURVIVOR_OUT)
+
+# The release copy given the changed ID register, so that it differs from itself
+survivor-pins-fault:
+	@mkdir -p $(SURVIVOR_OUT)/fault
+	@if python3 scripts/survivor_pins.py --filelist $(FILELIST) --design design.json --simulator '$(SURVIVOR_SIM)' \
+	  --only release --plant id --out $(SURVIVOR_OUT)/fault > $(SURVIVOR_OUT)/fault/run.log 2>&1; then \
+	  tail -5 $(SURVIVOR_OUT)/fault/run.log; echo "survivor-pins-fault: the comparison passed on a bad input"; exit 1; \
+	fi
+	@grep -E 'differing pins: [^n]|FAIL' $(SURVIVOR_OUT)/fault/run.log | head -3
+	@grep -q 'FAIL: the release differs from its own copy' $(SURVIVOR_OUT)/fault/run.log \
+	  || { tail -5 $(SURVIVOR_OUT)/fault/run.log; echo "survivor-pins-fault: failed for another reason"; exit 1; }
+	@echo "survivor-pins-fault: failed as it must"
