@@ -64,10 +64,13 @@ ECO1_FAULT_STEPS = $(addprefix eco1-,$(FAULT_STEPS)) eco1-fault-config-reset eco
 # Keep the bad inputs and their logs with the ECO's outputs
 $(filter-out $(addprefix eco1-,$(FAULT_STEPS)),$(ECO1_FAULT_STEPS)): FAULTS = $(ECO1_FAULTS)
 
+# Bring the patched sources up to date first, because the steps read the bench and RTL from them
 signoff-scripts-eco1:
+	@$(MAKE) --no-print-directory eco1-sources
 	$(call signoff_steps,signoff-scripts-eco1,$(ECO1_STEPS))
 
 signoff-scripts-faults-eco1:
+	@$(MAKE) --no-print-directory eco1-sources
 	$(call signoff_steps,signoff-scripts-faults-eco1,$(ECO1_FAULT_STEPS))
 
 # Run a release 1.1 step or fault on the ECO
