@@ -18,7 +18,7 @@ ECO1_VIEW_DIR   = $(ECO1_DIR)/views
 ECO1_HANDOFF    = $(ECO1_DIR)/handoff
 ECO1_NETSIM     = $(ECO1_DIR)/netsim
 ECO1_POWER      = $(ECO1_DIR)/power
-ECO1_RTL        = $(patsubst %/,%,$(dir $(ECO1_FILELIST)))
+ECO1_RTL_DIR    = $(patsubst %/,%,$(dir $(ECO1_FILELIST)))
 ECO1_VIEW_FILES = $(patsubst $(VIEW_DIR)/%,$(ECO1_VIEW_DIR)/%,$(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS))
 
 # Release 1.1, whose die, pins, bumps and abstract the ECO keeps
@@ -33,7 +33,7 @@ ECO1_NEW_ARCS   = ahb_hwdata[0] ahb_hrdata[0]
 # runs write CONFIG and read it back at their end.
 ECO1_VARIABLES = \
   SIGNOFF_NETLIST=$(ECO1_NETLIST) SIGNOFF_DEF=$(ECO1_DEF) SIGNOFF_DB=$(ECO1_DB) SIGNOFF_SPEF=$(ECO1_SPEF) \
-  SIGNOFF_FILELIST=$(ECO1_FILELIST) SIGNOFF_RTL=$(ECO1_RTL) SIGNOFF_BUMPS=$(ECO1_BUMPS) SIGNOFF_OUT=$(ECO1_OUT) FAULTS=$(ECO1_FAULTS) \
+  SIGNOFF_FILELIST=$(ECO1_FILELIST) SIGNOFF_RTL=$(ECO1_RTL_DIR) SIGNOFF_BUMPS=$(ECO1_BUMPS) SIGNOFF_OUT=$(ECO1_OUT) FAULTS=$(ECO1_FAULTS) \
   'VIEWS_SDC=$(ECO1_HANDOFF)/{mode}.sdc' 'RESET_DEFINES=$(call sim_define,CONFIG_REGISTER)' \
   VIEW_DIR=$(ECO1_VIEW_DIR) VIEW_DB=$(ECO1_DB) VIEW_SPEF=$(ECO1_SPEF) VIEW_NETLIST=$(ECO1_NETLIST) VIEW_DEF=$(ECO1_DEF) \
   HANDOFF_DIR=$(ECO1_HANDOFF) HANDOFF_DB=$(ECO1_DB) HANDOFF_SPEF=$(ECO1_SPEF) HANDOFF_DEF=$(ECO1_DEF) \
@@ -140,11 +140,11 @@ eco1-power-release:
 # Patched RTL whose capture flop keeps no reset
 eco1-fault-config-reset:
 	@mkdir -p $(ECO1_FAULTS)/config-reset
-	@sed '/^      cfg_cache_off <= 1.b0;$$/d' $(ECO1_RTL)/control/engine_control.sv \
+	@sed '/^      cfg_cache_off <= 1.b0;$$/d' $(ECO1_RTL_DIR)/control/engine_control.sv \
 	  > $(ECO1_FAULTS)/config-reset/engine_control.sv
-	@! cmp -s $(ECO1_RTL)/control/engine_control.sv $(ECO1_FAULTS)/config-reset/engine_control.sv \
+	@! cmp -s $(ECO1_RTL_DIR)/control/engine_control.sv $(ECO1_FAULTS)/config-reset/engine_control.sv \
 	  || { echo "eco1-fault-config-reset: no reset of cfg_cache_off to take out"; exit 1; }
-	@sed 's#^$(ECO1_RTL)/control/engine_control.sv$$#$(ECO1_FAULTS)/config-reset/engine_control.sv#' $(ECO1_FILELIST) \
+	@sed 's#^$(ECO1_RTL_DIR)/control/engine_control.sv$$#$(ECO1_FAULTS)/config-reset/engine_control.sv#' $(ECO1_FILELIST) \
 	  > $(ECO1_FAULTS)/config-reset/files.f
 	$(call signoff_must_fail,config-reset,eco1-signoff-reset ECO1_FILELIST=$(ECO1_FAULTS)/config-reset/files.f \
 	  ECO1_OUT=$(ECO1_FAULTS)/config-reset,u_core.cfg_cache_off unknown)
