@@ -103,6 +103,8 @@ offset   name                  access  contents
 0x010    ``IMAGE_HEIGHT``      RW      bits 20 to 0, reset 0
 0x014    ``BIST_FAIL``         RO      bit ``k`` set when macro ``k`` failed the last BIST
 0x018    ``PARAMETERS``        RO      bits 3 to 0 ``MULTIPLIER_CANDIDATES``
+0x01C    ``CONFIG``            RW      bit 0 ``CACHE_OFF``, reset 0, taken at the next ``START``
+                                       (release 1.2; release 1.1 reads 0)
 0x020    ``SEARCH_MAX_CYCLES`` RO      snapshot: longest uncontended search of the image, in cycles
 0x024    ``SEARCHED``          RO      snapshot: searched positions of the image
 0x028    ``WINDOW_READS``      RO      snapshot: window reads of the image
