@@ -20,3 +20,27 @@ match_engine,setup_slack_ns,0.030253
 match_engine,synth_cells,53734
 match_engine,timed_endpoints,111515
 match_engine,wire_length_um,647828
+match_engine_eco1,analysis_cycles_per_pixel,0.999268
+match_engine_eco1,bench_analysis_cycles,16372
+match_engine_eco1,bench_analysis_pixels,16384
+match_engine_eco1,bench_bist_cycles,5135
+match_engine_eco1,bench_cache_off_match_cycles,42771
+match_engine_eco1,bench_cache_off_match_pixels,16384
+match_engine_eco1,bench_match_cycles,42771
+match_engine_eco1,bench_match_pixels,16384
+match_engine_eco1,bench_search_max_cycles,7
+match_engine_eco1,cache_off_match_cycles_per_pixel,2.61053
+match_engine_eco1,cell_area_um2,9823.45
+match_engine_eco1,core_area_um2,47036.2
+match_engine_eco1,die_area_um2,49047.1
+match_engine_eco1,excepted_endpoints,11661
+match_engine_eco1,exceptions,21
+match_engine_eco1,hold_slack_ns,0.010007
+match_engine_eco1,match_cycles_per_pixel,2.61053
+match_engine_eco1,max_delays_ns,10.909
+match_engine_eco1,period_ns,0.909
+match_engine_eco1,power_mw,80.0175
+match_engine_eco1,setup_slack_ns,0.030253
+match_engine_eco1,synth_cells,53741
+match_engine_eco1,timed_endpoints,111526
+match_engine_eco1,wire_length_um,648152
