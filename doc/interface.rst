@@ -92,9 +92,9 @@ two-cycle ERROR response and has no effect. Reads of unmapped addresses
 return 0 and writes to them are ignored, with an OKAY response. Only
 ``ahb_haddr[11:2]`` is decoded.
 
-=======  ====================  ======  ===========================================================
+=======  ===================== ======  ===========================================================
 offset   name                  access  contents
-=======  ====================  ======  ===========================================================
+=======  ===================== ======  ===========================================================
 0x000    ``ID``                RO      ``0x4C5A4D31``
 0x004    ``CONTROL``           WO      bit 0 ``START``, bit 1 ``BIST_START``, bit 2 ``SNAPSHOT``,
                                        bit 3 ``CLEAR``; reads 0
@@ -112,7 +112,7 @@ offset   name                  access  contents
 0x030    ``TOKENS``            RO      snapshot: tokens emitted for the image
 0x034    ``MATCH_CYCLES``      RO      snapshot: cycles spent in match passes
 0x038    ``BIST_CYCLES``       RO      snapshot: cycles of the last BIST
-=======  ====================  ======  ===========================================================
+=======  ===================== ======  ===========================================================
 
 ``STATUS`` bits:
 
