@@ -285,6 +285,12 @@ not touch stops the tree builder, and their clocks are tied low, so that no
 tree or scan chain takes them. ``build/final/spares.txt`` lists every group
 with its place and cells.
 
+*Release 1.2*: the ECO ``eco1`` uses 16 of these cells, 10 of band group 25
+beside the AHB decode, 3 of band group 26 beside the start bank and 3 of
+switched group 11 beside the cache comparison. The floorplan, the rows and
+every cell's place are unchanged. ``build/eco1/final/eco1_report.txt`` lists
+the cells used and those left in each group.
+
 Pins
 ----
 
