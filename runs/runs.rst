@@ -10,7 +10,8 @@ routes, because the timer took the extraction only through a SPEF from
 Overflow counts gcell edges short of real tracks. Cell area leaves out
 macros, taps and fillers, and utilization counts cells, taps and macros over
 the core (49,726 um² up to ``signoff-8``, 47,036 um² from ``eco-3`` on). Runs
-from ``eco-4`` on are of release 1.1, and ``cacheoff-1`` and ``eco1-1`` are of release 1.2.
+from ``eco-4`` on are of release 1.1, and ``cacheoff-1``, ``eco1-1``, ``signoff-12`` and ``release-3`` are of
+release 1.2.
 
 The records of the runs are in this folder: ``multiplier_candidates.rst``,
 ``place-1.rst``, ``place-3.rst``, ``ir_estimate.rst``, ``cts-1.rst``,
@@ -22,7 +23,8 @@ The records of the runs are in this folder: ``multiplier_candidates.rst``,
 ``gating-1.rst``, ``eco-6.rst``, which also records ``eco-4`` and ``eco-5``,
 ``power-2.rst``, which also records ``power-1``, ``correlation-1.rst``,
 ``signoff-11.rst``, which also records ``release-2``, ``powerup-1.rst``,
-``mutants-3.rst``, ``cacheoff-1.rst`` and ``eco1-1.rst``.
+``mutants-3.rst``, ``cacheoff-1.rst``, ``eco1-1.rst``, ``netsim-2.rst`` and
+``signoff-12.rst``, which also records ``release-3``.
 
 .. list-table::
    :header-rows: 1
@@ -565,6 +567,36 @@ The records of the runs are in this folder: ``multiplier_candidates.rst``,
      - 0
      - +11.1
      -
+     - 0
+     - 9,823
+     - 51.5%
+   * - netsim-2
+     - the bench's cycle comparison with release 1.0 in the netlist simulations (``netsim-bist``), releases 1.1 and 1.2
+     - failed from X after BIST and a power cycle (1328 against 1395 cycles, same tokens); left out of the netlist runs
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-12
+     - ``make signoff`` with ``--record`` from an empty build folder in a fresh clone at ``bdeab90``: release 1.1 rebuilt bit for bit, the ECO on it, both configurations (an attempt at ``80f55d8`` stopped on a make variable clash)
+     - SIGNOFF PASS, ``match_engine`` 28 and ``match_engine_eco1`` 29 checks passed; own scripts 17 of 17 and 23 of 23
+     - +30.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 9,823
+     - 51.5%
+   * - release-3
+     - ``signoff run --release`` on each configuration, on the build of signoff-12 at ``bdeab90``, with the recorded figures compared
+     - SIGNOFF PASS, ``match_engine`` 29 checks passed (record 23 of 23), ``match_engine_eco1`` 30 checks passed (record 26 of 26)
+     - +30.3
+     - 0
+     - +10.0
+     - 0
      - 0
      - 9,823
      - 51.5%

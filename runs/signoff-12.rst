@@ -56,3 +56,44 @@ now reach (the exception tables of both layouts, from ``make exceptions``). The 
 
 ``runs/signoff.csv`` kept ``match_engine``'s 21 recorded figures unchanged
 and took 24 new ones for ``match_engine_eco1``.
+
+release-3
+---------
+
+``signoff run --release`` then ran on each configuration on the same build at
+``bdeab90``, each with its own ``--out``, the release 1.1 run beside the
+ECO's sign-off run and the ECO's release run beside the own scripts (about
+35 GB at the peak, of 47)::
+
+    SIGNOFF PASS match_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS match_engine_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check compared 23 of 23 figures of ``match_engine`` and 26 of 26 of
+``match_engine_eco1`` with ``runs/signoff.csv``.
+
+Own scripts
+-----------
+
+``signoff-scripts`` passed 17 of 17 on release 1.1 (``signoff-powerup``: 32
+seeds, 10 of them leaving the reset window to ``engine_waking``) and
+``signoff-scripts-eco1`` 23 of 23 on release 1.2. Among the latter: the
+abstract equals release 1.1's byte for byte, the eight models differ from
+release 1.1's on ``ahb_hwdata[0]`` and ``ahb_hrdata[0]``, the footprint, pin
+table, bump map and scan chains equal release 1.1's, ``CONFIG`` read 0 after
+reset and 1 after a write in the BIST and power-down netlist runs (BIST 5,137
+cycles), and the power of the states beside release 1.1's::
+
+    state  1.1 (mW)  1.2 (mW)
+    photo  77.28     77.58
+    peak   80.20     80.20
+    idle   45.26     45.26
+    held   45.26     45.26
+    off    1.03      1.03
+
+The photo run of release 1.2 holds the extra cache-off image that its bench
+adds, so its figure is of a longer workload. The planted faults of the own
+scripts (``make signoff-scripts-faults`` and ``signoff-scripts-faults-eco1``)
+were not run on this build. Each was seen to fail as it must when it was
+written: the new release 1.1 faults on release 1.1's build, and the ECO's on a
+stand-in made of release 1.1's outputs, on which ``eco1-netsim-faults`` could
+not run its stuck-cell case (the stand-in has no ``CONFIG``).
