@@ -1,0 +1,57 @@
+// Register file wrapper, 128 x 64, one read and one masked write port
+module regfile_128x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+  input  logic        bist_sel,
+  input  logic        bist_ren,
+  input  logic [6:0]  bist_raddr,
+  input  logic        bist_wen,
+  input  logic [6:0]  bist_waddr,
+  input  logic [63:0] bist_wdata
+);
+
+  logic macro_ren;
+  logic macro_wen;
+  logic read_clk;
+  logic write_clk;
+
+  // Clock each port only in cycles that use it
+  // A write-only cycle (head clear, last histogram update) still needs the
+  // write clock, so each port has its own gate.
+  assign macro_ren = bist_sel ? bist_ren : ren;
+  assign macro_wen = bist_sel ? bist_wen : wen;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (macro_ren),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (macro_wen),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (read_clk),
+    .ren_in    (macro_ren),
+    .raddr_in  (bist_sel ? bist_raddr : raddr),
+    .rdata_out (rdata),
+    .wclk      (write_clk),
+    .wen_in    (macro_wen),
+    .waddr_in  (bist_sel ? bist_waddr : waddr),
+    .wdata_in  (bist_sel ? bist_wdata : wdata),
+    .wmask_in  (bist_sel ? {64{1'b1}} : wmask)
+  );
+
+endmodule
