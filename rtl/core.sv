@@ -26,6 +26,7 @@ module core #(
   input  logic         snapshot_toggle,
   input  logic [10:0]  start_width,
   input  logic [20:0]  start_height,
+  input  logic         start_cache_off,
 
   output logic         engine_ready,
   output logic         engine_idle,
@@ -61,6 +62,7 @@ module core #(
 
   logic [10:0]  cfg_width;
   logic [20:0]  cfg_height;
+  logic         cfg_cache_off;
   logic         image_start;
   logic         drain;
   logic         front_busy;
@@ -638,6 +640,7 @@ module core #(
     .reset_window    (reset_window),
     .clock_request   (back_clock_request),
     .cfg_width       (cfg_width),
+    .cfg_cache_off   (cfg_cache_off),
     .image_start     (image_start),
     .drain           (drain),
     .cmd_valid       (cmd_valid),
@@ -702,6 +705,7 @@ module core #(
     .drain_request        (drain_request),
     .start_width          (start_width),
     .start_height         (start_height),
+    .start_cache_off      (start_cache_off),
     .engine_ready         (engine_ready),
     .engine_idle          (engine_idle),
     .done_toggle          (done_toggle),
@@ -717,6 +721,7 @@ module core #(
     .snap_bist_cycles     (snap_bist_cycles),
     .cfg_width            (cfg_width),
     .cfg_height           (cfg_height),
+    .cfg_cache_off        (cfg_cache_off),
     .image_start          (image_start),
     .drain                (drain),
     .front_busy           (front_busy),

@@ -57,6 +57,7 @@ module match_engine #(
   logic         snapshot_toggle;
   logic [10:0]  start_width;
   logic [20:0]  start_height;
+  logic         start_cache_off;
 
   logic         engine_ready;
   logic         engine_idle;
@@ -99,6 +100,7 @@ module match_engine #(
     .snapshot_toggle      (snapshot_toggle),
     .start_width          (start_width),
     .start_height         (start_height),
+    .start_cache_off      (start_cache_off),
     .engine_ready         (engine_ready),
     .engine_idle          (engine_idle),
     .done_toggle          (done_toggle),
@@ -158,6 +160,7 @@ module match_engine #(
     .snapshot_toggle         (snapshot_toggle),
     .start_width             (start_width),
     .start_height            (start_height),
+    .start_cache_off         (start_cache_off),
     .sw_engine_ready         (engine_ready),
     .sw_engine_idle          (engine_idle),
     .sw_done_toggle          (done_toggle),

@@ -32,6 +32,7 @@ module ahb_regs #(
   output logic        snapshot_toggle,
   output logic [10:0] start_width,
   output logic [20:0] start_height,
+  output logic        start_cache_off,
 
   input  logic [13:0] engine_bist_fail,
   input  logic [15:0] snap_search_max,
@@ -52,6 +53,7 @@ module ahb_regs #(
   localparam logic [9:0] ADDR_IMAGE_HEIGHT      = 10'h004;
   localparam logic [9:0] ADDR_BIST_FAIL         = 10'h005;
   localparam logic [9:0] ADDR_PARAMETERS        = 10'h006;
+  localparam logic [9:0] ADDR_CONFIG            = 10'h007;
   localparam logic [9:0] ADDR_SEARCH_MAX_CYCLES = 10'h008;
   localparam logic [9:0] ADDR_SEARCHED          = 10'h009;
   localparam logic [9:0] ADDR_WINDOW_READS      = 10'h00A;
@@ -70,6 +72,8 @@ module ahb_regs #(
 
   logic [10:0] image_width;
   logic [20:0] image_height;
+  logic        config_write;
+  logic        cache_off;
   logic [31:0] pixel_count;
   logic        size_ok;
 
@@ -106,6 +110,7 @@ module ahb_regs #(
   logic        height_write;
   logic        width_clk;
   logic        height_clk;
+  logic        config_clk;
   logic        start_clk;
   logic        bist_fail_clk;
 
@@ -166,6 +171,25 @@ module ahb_regs #(
       image_height <= '0;
     end else begin
       image_height <= ahb_hwdata[20:0];
+    end
+  end
+
+  // Write CONFIG
+  // CACHE_OFF is a bank of its own, gated like the size registers.
+  assign config_write = data_valid && data_write && (data_addr == ADDR_CONFIG);
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (!rst_n) begin
+      cache_off <= 1'b0;
+    end else begin
+      cache_off <= ahb_hwdata[0];
     end
   end
 
@@ -325,11 +349,13 @@ module ahb_regs #(
 
   always_ff @(posedge start_clk) begin
     if (!rst_n) begin
-      start_width  <= '0;
-      start_height <= '0;
+      start_width     <= '0;
+      start_height    <= '0;
+      start_cache_off <= 1'b0;
     end else if (start_accept) begin
-      start_width  <= image_width;
-      start_height <= image_height;
+      start_width     <= image_width;
+      start_height    <= image_height;
+      start_cache_off <= cache_off;
     end
   end
 
@@ -396,6 +422,7 @@ module ahb_regs #(
         ADDR_IMAGE_HEIGHT:      ahb_hrdata = {11'd0, image_height};
         ADDR_BIST_FAIL:         ahb_hrdata = {18'd0, bist_fail};
         ADDR_PARAMETERS:        ahb_hrdata = 32'(MULTIPLIER_CANDIDATES);
+        ADDR_CONFIG:            ahb_hrdata = {31'd0, cache_off};
         ADDR_SEARCH_MAX_CYCLES,
         ADDR_SEARCHED,
         ADDR_WINDOW_READS,

@@ -47,6 +47,7 @@ module aon #(
   output logic         snapshot_toggle,
   output logic [10:0]  start_width,
   output logic [20:0]  start_height,
+  output logic         start_cache_off,
 
   input  logic         sw_engine_ready,
   input  logic         sw_engine_idle,
@@ -320,6 +321,7 @@ module aon #(
     .snapshot_toggle     (snapshot_toggle),
     .start_width         (start_width),
     .start_height        (start_height),
+    .start_cache_off     (start_cache_off),
     .engine_bist_fail    (bist_fail),
     .snap_search_max     (snap_search_max),
     .snap_searched       (snap_searched),

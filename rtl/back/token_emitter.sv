@@ -6,6 +6,7 @@ module token_emitter (
   input  logic        scan_en,
   input  logic        reset_window,
   input  logic [10:0] cfg_width,
+  input  logic        cache_off,
   input  logic        image_start,
   input  logic        drain,
   input  logic        cmd_valid,
@@ -376,6 +377,7 @@ module token_emitter (
   end
 
   // Compare with the cache entry
+  // With CACHE_OFF set, no position hits, so a hit pixel goes out as a literal.
   always_ff @(posedge clk) begin
     if (!rst_n || image_start) begin
       s5_valid <= 1'b0;
@@ -391,7 +393,7 @@ module token_emitter (
       s5_length <= s4_length;
       s5_length_symbol <= s4_length_symbol;
       s5_index <= s4_index;
-      s5_hit <= s4_entry == s4_pixel;
+      s5_hit <= s4_entry == s4_pixel && !cache_off;
       s5_code <= s4_code;
       s5_code_symbol <= s4_code_symbol;
     end

@@ -13,6 +13,7 @@ module engine_control (
   input  logic        drain_request,
   input  logic [10:0] start_width,
   input  logic [20:0] start_height,
+  input  logic        start_cache_off,
 
   output logic        engine_ready,
   output logic        engine_idle,
@@ -30,6 +31,7 @@ module engine_control (
 
   output logic [10:0] cfg_width,
   output logic [20:0] cfg_height,
+  output logic        cfg_cache_off,
   output logic        image_start,
   output logic        drain,
   input  logic        front_busy,
@@ -66,6 +68,7 @@ module engine_control (
   logic start_pending;
   logic bist_pending;
   logic image_busy;
+  logic stream_error_seen;
   logic units_busy;
   logic launch_image;
   logic launch_bist;
@@ -155,11 +158,13 @@ module engine_control (
 
   always_ff @(posedge size_clk) begin
     if (!rst_n) begin
-      cfg_width  <= '0;
-      cfg_height <= '0;
+      cfg_width     <= '0;
+      cfg_height    <= '0;
+      cfg_cache_off <= 1'b0;
     end else begin
-      cfg_width  <= start_width;
-      cfg_height <= start_height;
+      cfg_width     <= start_width;
+      cfg_height    <= start_height;
+      cfg_cache_off <= start_cache_off;
     end
   end
 
@@ -216,11 +221,23 @@ module engine_control (
   end
 
   // Report stream errors
+  // The toggle flips only on an image's first bad beat. Two bad beats in
+  // consecutive cycles would otherwise flip it back within one engine period,
+  // and the always-on side, which samples it on fab_clk, could miss both
+  // (the erratum of releases 1.0 to 1.2).
   always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       stream_error_toggle <= 1'b0;
-    end else if (stream_error) begin
-      stream_error_toggle <= !stream_error_toggle;
+      stream_error_seen   <= 1'b0;
+    end else begin
+      if (stream_error && !stream_error_seen) begin
+        stream_error_toggle <= !stream_error_toggle;
+      end
+      if (image_start) begin
+        stream_error_seen <= 1'b0;
+      end else if (stream_error) begin
+        stream_error_seen <= 1'b1;
+      end
     end
   end
 
