@@ -1,6 +1,6 @@
 # Memory BIST mode
 
-set eng_period 909
+set eng_period 833
 set fab_period 1250
 source constraints/clocks.sdc
 

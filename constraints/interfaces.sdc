@@ -23,9 +23,10 @@ set eng [at_mean_arrival eng_clk]
 set fab [at_mean_arrival fab_clk]
 
 # Port groups: name, clock, budget in ps, inputs, outputs
+# The stream budgets are the specification's at 1.2 GHz: the 1.1 GHz budgets of 365 and 455 ps scaled by 833/909.
 set port_groups [list \
-  pixel $eng 365 {pix_tdata[*] pix_tvalid pix_tlast pix_tuser} {pix_tready} \
-  token $eng 455 {tok_tready} {tok_tdata[*] tok_tvalid tok_tlast} \
+  pixel $eng 335 {pix_tdata[*] pix_tvalid pix_tlast pix_tuser} {pix_tready} \
+  token $eng 417 {tok_tready} {tok_tdata[*] tok_tvalid tok_tlast} \
   ahb $fab 625 {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready} \
     {ahb_hrdata[*] ahb_hreadyout ahb_hresp} \
   ring $fab 650 {ring_in_data[*] ring_in_hdr[*]} {ring_out_data[*] ring_out_hdr[*]} \
@@ -65,8 +66,8 @@ set async_in [get_ports {pm_power_req eng_rst_n fab_rst_n}]
 set_input_delay -clock fab_clk 0 [get_ports {pm_power_req fab_rst_n}]
 set_input_delay -clock eng_clk 0 [get_ports eng_rst_n]
 set_output_delay {*}$fab 0 [get_ports pm_power_ack]
-set_max_delay 909 -ignore_clock_latency -from $async_in
-set_max_delay 909 -ignore_clock_latency -to [get_ports pm_power_ack]
+set_max_delay $eng_period -ignore_clock_latency -from $async_in
+set_max_delay $eng_period -ignore_clock_latency -to [get_ports pm_power_ack]
 set_false_path -hold -from $async_in
 set_false_path -hold -to [get_ports pm_power_ack]
 
@@ -74,7 +75,7 @@ set_false_path -hold -to [get_ports pm_power_ack]
 # eng_clk and fab_clk are asynchronous, and every crossing goes through a synchronizer, a toggle handshake or a
 # qualified quasi-static bus. One eng_clk period bounds the skew within a bus against the two-stage synchronizer
 # of its qualifier, and hold has no meaning between unrelated edges.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks eng_clk] -to [get_clocks fab_clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks eng_clk]
+set_max_delay $eng_period -ignore_clock_latency -from [get_clocks eng_clk] -to [get_clocks fab_clk]
+set_max_delay $eng_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks eng_clk]
 set_false_path -hold -from [get_clocks eng_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks eng_clk]
