@@ -51,8 +51,8 @@
  "clocks": [
   {
    "port": "eng_clk",
-   "period_ns": 0.909,
-   "target_ns": 0.909
+   "period_ns": 0.833,
+   "target_ns": 0.833
   },
   {
    "port": "fab_clk",
@@ -81,10 +81,11 @@
    "tb"
   ],
   "data": [
-   "tests/cases"
+   "tests/cases",
+   "eco/eco1/cases"
   ],
   "timescale": "1ns/1ps",
-  "seconds": 10,
+  "seconds": 20,
   "plusargs": [
    "+test=photo",
    "+test=peak",
