@@ -5,7 +5,7 @@ include tools/sim.mk
 BUILD ?= build
 TOP   ?= match_engine
 
-.PHONY: correlation-tables survivor-pins survivor-pins-fault
+.PHONY: correlation-tables survivor-pins survivor-pins-fault timing-classes timing-classes-release-1.2
 
 # Layout tool sessions against sign-off's timer on the same layout (runs/correlation-1.rst)
 # Sign-off's own figures come from its slack run, whose layout export, Liberty copies and extraction the open timer
@@ -44,3 +44,35 @@ survivor-pins-fault:
 	@grep -q 'FAIL: the release differs from its own copy' $(SURVIVOR_OUT)/fault/run.log \
 	  || { tail -5 $(SURVIVOR_OUT)/fault/run.log; echo "survivor-pins-fault: failed for another reason"; exit 1; }
 	@echo "survivor-pins-fault: failed as it must"
+
+# Timing by class at the slow corner in every mode: macro clock-gate enables, the engine root gate, the stream ports
+# and the 20 worst endpoints (runs/timing-2.rst)
+CLASSES_DB     ?= $(BUILD)/eco/eco.odb
+CLASSES_SPEF   ?= $(BUILD)/eco/eco.spef
+CLASSES_CLOCKS ?= propagated
+CLASSES_OUT    ?= $(BUILD)/classes/release
+CLASSES_MODES  ?= func off shift bist
+CLASSES_ROOT   ?= .
+
+timing-classes: PNR_THREADS = 4
+timing-classes:
+	@mkdir -p $(CLASSES_OUT)
+	@for mode in $(CLASSES_MODES); do \
+	  ( cd $(CLASSES_ROOT) && MODE=$$mode OUT=$(abspath $(CLASSES_OUT)) DB=$(abspath $(CLASSES_DB)) \
+	    SPEF=$(if $(CLASSES_SPEF),$(abspath $(CLASSES_SPEF))) CLOCKS=$(CLASSES_CLOCKS) THREADS=4 \
+	    PNR_HOOKS=$(abspath $(PNR_HOOKS)) $(PNR_RUN) $(abspath scripts/timing_classes.tcl) ) \
+	    > $(CLASSES_OUT)/$$mode.log 2>&1 || { tail -5 $(CLASSES_OUT)/$$mode.log; exit 1; }; \
+	  grep -h '^timing_classes:' $(CLASSES_OUT)/$$mode.log; \
+	done
+
+# The same on release 1.2's ECO database, with release 1.2's constraints at 909 ps taken from its commit
+RELEASE_1_2_COMMIT ?= d13eb5a
+RELEASE_1_2_BUILD  ?= $(BUILD)/release-1.2
+
+timing-classes-release-1.2:
+	@rm -rf $(BUILD)/classes/release-1.2-root
+	@mkdir -p $(BUILD)/classes/release-1.2-root
+	@git archive $(RELEASE_1_2_COMMIT) constraints | tar -x -C $(BUILD)/classes/release-1.2-root
+	@$(MAKE) --no-print-directory timing-classes CLASSES_ROOT=$(BUILD)/classes/release-1.2-root \
+	  CLASSES_DB=$(RELEASE_1_2_BUILD)/eco1/final/eco1.odb CLASSES_SPEF=$(RELEASE_1_2_BUILD)/eco1/final/eco1.spef \
+	  CLASSES_OUT=$(BUILD)/classes/release-1.2

@@ -32,8 +32,10 @@ foreach corner $corners {
 # Read the previous stage
 read_db $::env(STAGE_IN)
 
-# Constrain with the test controls free
-set ::test_ports_free 1
+# Constrain with the test controls free, unless the session asks for a mode's own case analysis
+if {![info exists ::test_ports_free]} {
+  set ::test_ports_free 1
+}
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
