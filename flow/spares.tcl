@@ -1,17 +1,22 @@
 # Spare cells
 
 # Cells of one group, with their counts
-# A group covers a small metal-only fix: inverters, two-input gates, a complex gate of each polarity, a multiplexer
-# made of AO22 and an inverter, a buffer and a flop.
+# A group covers a small metal-only fix: inverters, two-input gates of both polarities, a complex gate of each
+# polarity, multiplexers made of AO22 and an inverter, a buffer, two flops and a constant 1. The ECO of release 1.2
+# built a one-bit register with its decode from one group and lacked AND2, OR2 and a constant 1 there, so those and
+# a second AO22 and flop were added. The flop gives QN only.
 set spare_kit {
   INVx2_ASAP7_75t_R 2
   NAND2x1_ASAP7_75t_R 2
   NOR2x1_ASAP7_75t_R 2
+  AND2x2_ASAP7_75t_R 1
+  OR2x2_ASAP7_75t_R 1
   AOI22x1_ASAP7_75t_R 1
   OAI22x1_ASAP7_75t_R 1
-  AO22x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 2
   BUFx2_ASAP7_75t_R 1
-  DFFHQNx1_ASAP7_75t_R 1
+  DFFHQNx1_ASAP7_75t_R 2
+  TIEHIx1_ASAP7_75t_R 1
 }
 set spare_tie TIELOx1_ASAP7_75t_R
 
