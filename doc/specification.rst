@@ -9,19 +9,26 @@ emits tokens on a 64-bit AXI4-Stream. At the end of an image it emits
 length-limited prefix code lengths for the five WebP alphabets.
 
 The block is ``match_engine``, one flat ASAP7 layout clocked by ``eng_clk`` at
-1.1 GHz. The datapath and all 14 SRAM macros are on the switched rail
-``VDD_SW``. The AHB-Lite registers, the power-manager handshake, the BIST
-results, the isolation clamps and the chip's ring bus are on ``VDD_AO``.
+1.2 GHz (1.1 GHz in releases 1.0 to 1.2). The datapath and all 14 SRAM
+macros are on the switched rail ``VDD_SW``. The AHB-Lite registers, the
+power-manager handshake, the BIST results, the isolation clamps and the
+chip's ring bus are on ``VDD_AO``.
 
-The RTL is frozen at commit ``da078f2``. After it, an RTL change needs a
-reason from a report, a review or a failing test.
+The RTL was frozen at commit ``da078f2`` for release 1.1. After it, an RTL
+change needs a reason from a report, a review or a failing test, and from
+release 2.0 on it must also keep the cycles that `Cycles at the pins`_
+gives.
 
-This document describes release 1.2, a metal-only change of release 1.1 that
-adds the ``CONFIG`` register and its bit ``CACHE_OFF``, which turns the color
-cache off for an image. The RTL of release 1.2 is that of release 1.1 with
-the patch in ``eco/eco1/``. Paragraphs that differ from release 1.1 are
-marked *Release 1.2*. With ``CACHE_OFF`` at 0 the block behaves as release
-1.1, except that ``CONFIG`` reads back what was written to its bit 0.
+This document describes release 2.0, the 1.2 GHz speed grade (see `Speed
+grade`_). Its function is that of release 1.2, a metal-only change of
+release 1.1 that added the ``CONFIG`` register and its bit ``CACHE_OFF``,
+which turns the color cache off for an image. Release 1.2's RTL, which is
+release 1.1's with the ECO's patch, is kept in ``reference/release-1.2/``,
+and release 2.0 carries that change in ``rtl/`` as ordinary RTL. Paragraphs that differ from release 1.2 are
+marked *Release 2.0*, and those that differ from release 1.1 are marked
+*Release 1.2*. With ``CACHE_OFF`` at 0 the block behaves as release 1.1,
+except that ``CONFIG`` reads back what was written to its bit 0 and that
+release 2.0 reports stream errors as `Stream errors`_ describes.
 
 Ports and registers are specified in :doc:`interface`. The review findings and
 the tests that cover them are in :doc:`design_review`.
@@ -47,8 +54,8 @@ first. A pass always starts on a new beat, and the unused lanes of its last
 beat are ignored. ``pix_tlast`` marks the last beat of every pass and
 ``pix_tuser`` the first beat of the image. The engine counts pixels from its
 configuration. A ``pix_tlast`` or ``pix_tuser`` on an unexpected beat, or
-missing on an expected one, sets ``STREAM_ERROR``; the engine keeps counting
-by its configuration.
+missing on an expected one, makes a bad beat, which sets ``STREAM_ERROR``
+(see `Stream errors`_). The engine keeps counting by its configuration.
 
 Positions ``p`` count the pixels of the image in raster order from 0. The
 column is ``x = p mod W`` and the row ``y = p div W``.
@@ -439,9 +446,57 @@ Release 1.1 has no register at 0x01C, ignores a write there and reads 0, and
 to ``CONFIG`` and reading it back: release 1.2 reads 1. Release 1.1 drivers
 never write 0x01C, so they run unchanged on release 1.2.
 
-The three registers of the bit (``CONFIG``, the start copy and the engine's
-copy) are spare flip-flops of release 1.1 without a scan input. They are on
-no scan chain, so scan tests neither load nor observe them.
+*Release 2.0*: ``ID`` and ``CONFIG`` are as in release 1.2, so the
+registers do not tell release 2.0 from release 1.2, and drivers of either
+run unchanged on the other.
+
+In release 1.2 the three registers of the bit (``CONFIG``, the start copy
+and the engine's copy) are spare flip-flops of release 1.1 without a scan
+input. They are on no scan chain, so scan tests neither load nor observe
+them.
+
+*Release 2.0*: the three registers are ordinary registers of the RTL.
+``CONFIG`` is an AHB bank of its own, whose clock gate opens on a write to
+0x01C and while the fabric reset is asserted. The start copy joins the bank
+of the size's start copy, and the engine's copy joins the bank that captures
+the size. ``CONFIG`` and the start copy are on the ``fab_clk`` chains of the
+always-on domain and the engine's copy is on an ``eng_clk`` chain, so scan
+tests load and observe them as they do every other register.
+
+Stream errors
+-------------
+
+The engine checks ``pix_tlast`` and ``pix_tuser`` on every accepted beat
+against its own count (see `Images and stripes`_). A beat on which either
+differs is a bad beat. The pixel input flags it in the cycle after the beat,
+and ``engine_control`` passes the event to the always-on side by flipping
+``stream_error_toggle``, which a synchronizer on ``fab_clk`` samples. The
+change of level sets ``STREAM_ERROR``. A bad beat changes nothing else: the
+engine keeps counting beats by its configuration, so the tokens, the beats
+taken and every cycle are the same as with correct flags.
+
+*Release 2.0*: only the first bad beat of an image flips the toggle, so
+``STREAM_ERROR`` is set at most once for each image. After a ``CLEAR``
+during an image that has already had a bad beat, later bad beats of that
+image leave ``STREAM_ERROR`` at 0. The next image's ``START`` arms the
+report again.
+
+Erratum of releases 1.0 to 1.2
+    In releases 1.0 to 1.2 every bad beat flips the toggle. Two bad beats in
+    consecutive cycles, which the skid buffer takes after a gap, flip it
+    twice within one ``eng_clk`` period. When no ``fab_clk`` edge falls
+    between the two flips, the synchronizer sees no change and neither beat
+    sets ``STREAM_ERROR``. The chance is one minus the ratio of the periods,
+    1 - 909 / 1,250 or about one pair in four at 1.1 GHz, and would be
+    1 - 833 / 1,250 or about one in three at 1.2 GHz. ``STREAM_ERROR`` then
+    stays 0 unless another bad beat of the image is seen.
+
+    Reading ``STATUS`` again does not help, because the toggle has returned
+    to its old level and no event is pending. The tokens do not show the
+    error either, because the engine counts by its configuration whatever
+    the flags say, and they are the same in every release. On releases 1.0
+    to 1.2 a ``STREAM_ERROR`` of 1 can be relied on, but a 0 does not prove
+    that the image was framed correctly.
 
 Reset, power-down and power-up
 ------------------------------
@@ -611,3 +666,70 @@ term, because the macros have no reset. On ``VDD_AO`` the bank gates are open
 while the synchronized fabric reset is asserted, because the always-on
 registers also power up random. The ring stages, the synchronizers,
 ``power_control`` and the reset synchronizers are never gated.
+
+Speed grade
+-----------
+
+*Release 2.0*. Release 2.0 runs ``eng_clk`` at 1.2 GHz (833 ps) in place of
+1.1 GHz (909 ps). Setup is timed at SS (0.63 V, 100 C) and hold at FF, in the
+``func``, ``off``, ``shift`` and ``bist`` modes as before. ``fab_clk`` stays
+at 0.8 GHz (1,250 ps), asynchronous to ``eng_clk``, with the AHB-Lite and
+ring budgets of release 1.0, and scan shift stays at 100 MHz. The clocks and
+port budgets are given in :doc:`interface`.
+
+All else that a top or its software sees stays as in release 1.2: the
+function with ``CACHE_OFF``, the cycles and counters as `Cycles at the
+pins`_ gives them, the die (313.20 x 156.60 um), the pins and their order,
+the bumps, the M8 and M9 straps, the abstract, the power intent and BIST.
+The layout is new on every layer, so a top takes the new GDS, netlist,
+SPEF, timing models, SDCs and scan patterns, and keeps its floorplan,
+because the abstract is unchanged (:doc:`integration`).
+
+The SRAM power that the power and IR analyses add scales with the access
+rate, because every macro is taken as accessed in every cycle. It is
+3.5 mW x 1.2 / 1.1 = 3.82 mW per 256x128 or 64x256 macro and
+2.0 mW x 1.2 / 1.1 = 2.19 mW per 1R1W macro, each rounded up, or 45.3 mW for
+the 14 macros against 41.5 mW at 1.1 GHz. The other limits of the grade are
+these:
+
+=================================  =========================================================
+figure                             limit
+=================================  =========================================================
+power on the peak workload         100 mW
+static IR drop of each rail        2.4% on the peak workload (3% at 1.25 times the workload)
+port-register clock skew           41.7 ps from the mean arrival at the port registers
+share of SLVT cells                32%
+die area                           49,500 um² (the die is 49,047 um²)
+=================================  =========================================================
+
+Release 1.2 drew 80.0 mW on the peak workload at sign-off. If every term
+scales with the clock, release 2.0 would draw about 87 mW, to which the
+longer-open macro gates (about 3.6 mW for the two link gates) and under
+1 mW of leakage from more SLVT cells add. This is an estimate, and the
+sign-off power figure of release 2.0 replaces it.
+
+Cycles at the pins
+------------------
+
+*Release 2.0*. Release 2.0 keeps the cycle of every beat and token at the
+pins, and the value of every counter, of release 1.2. Verification holds it
+to this rule:
+
+- Cycles are ``eng_clk`` cycles counted from the first accepted beat of an
+  image.
+- For the same image and configuration, the same macro contents at its
+  ``START``, and a source and a sink that offer and take in the same cycles
+  counted from that beat, every beat and token transfers in the same cycle
+  as in release 1.2. ``MATCH_CYCLES``, ``SEARCH_MAX_CYCLES``, ``SEARCHED``,
+  ``WINDOW_READS``, ``CHAIN_READS`` and ``TOKENS`` read the same. This
+  holds under stalls and gaps, and with ``CACHE_OFF`` set or clear.
+- The cycles hold for equal macro contents only. The chain links are never
+  cleared, and they survive ``eng_rst_n`` and a power cycle, so the same
+  image can read other links and take another number of cycles after other
+  history, with the same tokens.
+- An interval that crosses between the clocks moves with the clock ratio,
+  1.5 ``eng_clk`` cycles a ``fab_clk`` cycle in release 2.0 and 1.375
+  before. The cycles from an accepted ``START`` to the first ``pix_tready``
+  are such an interval, and so is the BIST time from the ``BIST_START``
+  write to the ``STATUS`` read that shows ``BIST_DONE``. ``BIST_CYCLES``
+  counts engine cycles alone and does not move.
