@@ -615,6 +615,11 @@ Engine root gate
     detector), the same edge at which release 1.0 first updated an engine
     register, so no cycle is added.
 
+    *Release 2.0*: the enable is registered nearer the gate. The gate
+    stands at the root of the tree, so its check loses the whole insertion
+    delay, and at 833 ps that leaves about 335 ps for the enable's
+    register, its four or five gates and the wire to the gate.
+
 Macro gates
     Nineteen gates, one on the clock of each 256 x 128 and 64 x 256 macro,
     following the chip enable that reaches the macro, and one on each of the
@@ -624,6 +629,17 @@ Macro gates
     file clocks only its own port. The gain depends on the kit's macro
     views, which charge clock power on every edge: a compiled SRAM that
     gates its own clock internally would show a much smaller gain here.
+
+    *Release 2.0*: each macro gate follows a registered superset of that
+    enable, BIST accesses included, and the exact enable stays on the
+    macro's own chip, read or write enable pin with its 50 ps setup. For the
+    chain links the superset is a lane walking or a link write pending, and
+    for the window banks an entry held in the queue or a read in flight.
+    The chain step (link read data, lane request, arbitration, grant, the
+    link macro's chip enable) otherwise ends at the gate, whose enable setup
+    at SS is 85 to 97 ps, and keeps only about 417 ps of an 833 ps cycle.
+    The gates stay open somewhat longer as a result, about 3.6 mW more for
+    the two link gates on the peak workload.
 
 Unit gates
     The analysis datapath (``tile_analysis``, most of ``tile_select`` and the
