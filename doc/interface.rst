@@ -7,13 +7,13 @@ behaviour behind it is in :doc:`specification`.
 Ports
 -----
 
-Every port is timed against the clock named in its row. The budgets are the
-external delays that the constraints apply.
+Every port is timed against the clock named in its row, with the budget that
+`Clocks and budgets`_ gives.
 
 =====================  =====  ======  =========  =========  ==========================================
 port                   dir    width   clock      edge       function
 =====================  =====  ======  =========  =========  ==========================================
-``eng_clk``            in     1                  north      engine clock, 1.1 GHz
+``eng_clk``            in     1                  north      engine clock, 1.2 GHz
 ``eng_rst_n``          in     1       async      north      engine reset, active low
 ``pix_tdata``          in     128     eng_clk    north      four ARGB pixels, lane 0 in bits 31 to 0
 ``pix_tvalid``         in     1       eng_clk    north      beat valid
@@ -82,6 +82,40 @@ Power handshake
     stable, and ``VDD_SW`` may be cut only after ``pm_power_ack`` has fallen
     for every engine on the rail.
 
+Clocks and budgets
+------------------
+
+=============  ==================  ===================  ==================================================
+clock          release 2.0         releases 1.0 to 1.2  ports timed on it
+=============  ==================  ===================  ==================================================
+``eng_clk``    1.2 GHz (833 ps)    1.1 GHz (909 ps)     ``pix_*``, ``tok_*``, ``scan_*`` 0 to 13 in shift
+``fab_clk``    0.8 GHz (1,250 ps)  0.8 GHz (1,250 ps)   ``ahb_*``, ``ring_*``, ``scan_*`` 14 and 15 in
+                                                        shift
+=============  ==================  ===================  ==================================================
+
+The two clocks are asynchronous. In scan shift both run at 100 MHz.
+
+A budget is the delay outside the block on each input and each output,
+counted from the mean clock arrival at the port registers. It applies in the
+modes given:
+
+===========================  =========  ===============  ===========  ===================
+ports                        clock      modes            release 2.0  releases 1.0 to 1.2
+===========================  =========  ===============  ===========  ===================
+``pix_*``                    eng_clk    func, bist       335 ps       365 ps
+``tok_*``                    eng_clk    func, bist       417 ps       455 ps
+``ahb_*``                    fab_clk    func, off, bist  625 ps       625 ps
+``ring_*``                   fab_clk    func, off, bist  650 ps       650 ps
+``scan_in``, ``scan_out``    both       shift            4 ns         4 ns
+===========================  =========  ===============  ===========  ===================
+
+The stream budgets keep their share of the engine period, 365 and 455 ps
+scaled by 833 / 909 and rounded up. In ``off`` the stream ports have no
+budget, because the engine is held in reset behind its clamps. The
+asynchronous inputs (``eng_rst_n``, ``fab_rst_n`` and ``pm_power_req``)
+and ``pm_power_ack`` have no budget either. The constraints bound their
+paths, and every path between the two clocks, to one ``eng_clk`` period.
+
 Registers
 ---------
 
@@ -104,7 +138,7 @@ offset   name                  access  contents
 0x014    ``BIST_FAIL``         RO      bit ``k`` set when macro ``k`` failed the last BIST
 0x018    ``PARAMETERS``        RO      bits 3 to 0 ``MULTIPLIER_CANDIDATES``
 0x01C    ``CONFIG``            RW      bit 0 ``CACHE_OFF``, reset 0, taken at the next ``START``
-                                       (release 1.2; release 1.1 reads 0)
+                                       (releases 1.2 and 2.0; release 1.1 reads 0)
 0x020    ``SEARCH_MAX_CYCLES`` RO      snapshot: longest uncontended search of the image, in cycles
 0x024    ``SEARCHED``          RO      snapshot: searched positions of the image
 0x028    ``WINDOW_READS``      RO      snapshot: window reads of the image
@@ -127,8 +161,14 @@ bit   name                meaning
 5     ``BIST_DONE``       sticky: BIST ended; ``BIST_FAIL`` holds its result
 6     ``SNAPSHOT_VALID``  the counter snapshot is complete and the engine is on
 7     ``REFUSED``         sticky: a command was refused (engine off, busy or in BIST)
-8     ``STREAM_ERROR``    sticky: ``pix_tlast`` or ``pix_tuser`` was out of place
+8     ``STREAM_ERROR``    sticky: an image had a bad beat (``pix_tlast`` or ``pix_tuser``
+                          out of place)
 ====  ==================  ================================================================
+
+In release 2.0 only the first bad beat of an image sets ``STREAM_ERROR``.
+Releases 1.0 to 1.2 can miss a pair of bad beats in consecutive cycles, so
+on them a ``STREAM_ERROR`` of 0 does not prove that the image was framed
+correctly. The erratum is described in :doc:`specification`, Stream errors.
 
 ``ENGINE_ON`` falls as soon as a power-down starts its drain and rises three
 ``fab_clk`` cycles after ``pm_power_ack``. ``CLEAR`` clears the sticky bits 2,
@@ -178,6 +218,11 @@ a counter read within two ``fab_clk`` cycles of        may return a partly reset
 ``fab_rst_n`` during an image                          the engine is reset through ``power_control`` as at a
                                                        power-down, without waiting for the token sink
 a read of ``STATUS`` in the cycle an event arrives     the read returns the value before the event
+two bad beats in consecutive cycles                    ``STREAM_ERROR`` is set; releases 1.0 to 1.2 miss the pair
+                                                       when no ``fab_clk`` edge falls between the two
+``CLEAR`` during an image after its first bad beat     ``STREAM_ERROR`` stays 0 for the rest of the image, whatever
+                                                       its later beats; releases 1.0 to 1.2 set it again at the
+                                                       next bad beat that they see
 window, chain or histogram port wanted by two units    fixed priority inside the engine; the token stream is
 in one cycle                                           the same whatever the order
 =====================================================  ===========================================================
