@@ -218,11 +218,11 @@ a counter read within two ``fab_clk`` cycles of        may return a partly reset
 ``fab_rst_n`` during an image                          the engine is reset through ``power_control`` as at a
                                                        power-down, without waiting for the token sink
 a read of ``STATUS`` in the cycle an event arrives     the read returns the value before the event
-two bad beats in consecutive cycles                    ``STREAM_ERROR`` is set; releases 1.0 to 1.2 miss the pair
-                                                       when no ``fab_clk`` edge falls between the two
+two bad beats in consecutive cycles                    ``STREAM_ERROR`` is set. Releases 1.0 to 1.2 miss the pair
+                                                       when no ``fab_clk`` edge falls between the two.
 ``CLEAR`` during an image after its first bad beat     ``STREAM_ERROR`` stays 0 for the rest of the image, whatever
-                                                       its later beats; releases 1.0 to 1.2 set it again at the
-                                                       next bad beat that they see
+                                                       its later beats. Releases 1.0 to 1.2 set it again at the
+                                                       next bad beat that they see.
 window, chain or histogram port wanted by two units    fixed priority inside the engine; the token stream is
 in one cycle                                           the same whatever the order
 =====================================================  ===========================================================
