@@ -6,10 +6,12 @@ reviewers who had only the requirements and the plan and whose task was to
 break it with concrete cases. Findings R1 to R13 are those of the Design
 review of the match engine plan. Findings S1 to S6 come from a second reading
 of the corrected plan, G1 to G3 from the review of the clock-gating plan
-of release 1.1, and E1 to E5 from the review of the plan of the metal-only
-ECO of release 1.2. Every fix below is in :doc:`specification`,
-:doc:`interface`, :doc:`units` or :doc:`floorplan`, or for E1 to E5 in the
-ECO's patches, scripts and sign-off configuration.
+of release 1.1, E1 to E5 from the review of the plan of the metal-only ECO
+of release 1.2, and F1 to F10 from the review of the 1.2 GHz speed grade of
+release 2.0. Every fix below is in :doc:`specification`,
+:doc:`interface`, :doc:`units` or :doc:`floorplan`, for E1 to E5 in the
+ECO's patches, scripts and sign-off configuration, and for F1 to F10 also in
+the RTL, the constraints and the make and CI steps.
 
 Bench runs are named by their ``test`` argument. A finding stays open until
 the run that covers it has passed, and you will find each run's record in
@@ -362,3 +364,153 @@ Metal-only ECO eco1, release 1.2
        ``designs/match_engine_eco1.json``, which names the patched copies in
        ``build/eco1/src``.
      - ``lock`` and ``rtl`` in the ECO's sign-off run
+
+
+Speed grade, release 2.0
+------------------------
+
+The plan of the speed grade was reviewed against the requirements with
+release 1.2's RTL, constraints and run records, and its budgets were worked
+at 833 ps. The setup, port, port-skew, power, IR and reset-length budgets
+came out as the plan gives them. F1 and F2 are findings S1 and S2 of the
+Release 2.0 section of the Design review of the match engine plan, renamed
+here because the second review above has its own S1 and S2. F3 to F10 are
+the smaller points of that section.
+
+The speed grade's sign-off run is the run of ``match_engine_1200`` by
+``make signoff`` from an empty build folder (run ``@@RUN@@``), and its
+timing, with the macro-gate enables reported as a group, is recorded in run
+``@@RUN@@``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The chain step ends at a macro clock gate, not at the macro. Since
+       release 1.1 the gate's enable is that cycle's chip enable, which for
+       the chain step follows from the link word just read (read data, lane
+       request, age arbitration, grant, ``link0_ce``, the gate's enable).
+       The gate's enable setup at SS is 85 to 97 ps against the macro's
+       50 ps, which leaves about 417 ps of logic and wire at 833 ps, not the
+       500 ps that the plan gave a macro-to-macro path. The loop returns to
+       the same two macros, so clock-tree work gains nothing. The enable of
+       ``u_window2``'s macro gate is already among the ten worst endpoints
+       of ``off`` at 909 ps.
+     - serious
+     - Each macro gate is driven from a registered superset of its enable (a
+       lane walking or a link write pending for the links, an entry queued
+       or a read in flight for the windows), and the exact enable stays on
+       the macro's own enable pin. The power of the longer-open gates (about
+       3.6 mW for the two link gates) enters the estimate.
+     - ``slack`` in the sign-off run, with the macro-gate enables as a
+       group in the timing record, and the power figure of the sign-off run
+       beside release 1.2's 80.0 mW (run ``signoff-12``)
+   * - F2
+     - The locked bench compares cycles with release 1.0 only for images
+       with both streams always ready and with release 1.0's token stream,
+       so ``stalls``, every image with a gap and every cache-off image are
+       checked for order and content alone. The cheapest cure of the
+       ``pix_tready`` port path, which computes ready as if a beat arrived
+       whenever ready is 1, is identical with the source always valid but
+       drops ready for a cycle after a gap. It moves every later beat and
+       token of ``stalls`` while all twelve runs pass.
+     - serious
+     - A lockstep check runs release 1.2's RTL beside the new RTL under all
+       twelve bench runs and several seeds, cache-off runs included, and
+       compares every output pin at every edge of both clocks. It runs in CI
+       and in ``make signoff``, and fails when the reference can't be built.
+     - ``make lockstep`` (run ``lockstep-1``), and ``make fault-lockstep``,
+       in which a planted change of one cycle under stalls must make it fail
+   * - F3
+     - The layout and the scan chains are new, so timing views alone do not
+       bring a top up to release 2.0.
+     - minor
+     - A top takes the new GDS, netlist, SPEF, timing models, SDCs and scan
+       patterns, and keeps the abstract and its floorplan.
+     - none in the block, because it is a rule for the top. The views and
+       how they are built are listed in :doc:`integration`.
+   * - F4
+     - The engine root gate stands at the root of the tree, so its
+       clock-gating check loses the whole insertion delay, which at 833 ps
+       leaves about 335 ps for the enable's register, its four or five gates
+       and the wire to the gate.
+     - minor
+     - The enable is registered nearer the gate.
+     - ``slack`` (clock-gating checks in every mode) in the sign-off run
+   * - F5
+     - ``constraints/interfaces.sdc`` wrote 909 ps as a literal in four
+       bounds whose reason is one engine period (the asynchronous inputs,
+       ``pm_power_ack`` and both directions between the clocks), so at
+       833 ps each would have been 76 ps looser than its reason.
+     - minor
+     - The four bounds read the engine period that each mode's constraints
+       set.
+     - ``constraints/interfaces.sdc`` itself. No check compares a bound
+       with the period.
+   * - F6
+     - A bad beat pulses ``stream_error`` for one cycle and flips
+       ``stream_error_toggle``. Two bad beats in consecutive cycles, which
+       the skid buffer allows after a gap, flip it back within one engine
+       period, and when no ``fab_clk`` edge falls between the flips
+       ``STREAM_ERROR`` never sets (about one case in four at 1.1 GHz, one
+       in three at 1.2 GHz). Releases 1.0 to 1.2 have this erratum.
+     - minor
+     - The engine flips the toggle only on an image's first bad beat, which
+       changes no cycle. :doc:`specification` (Stream errors) gives the
+       erratum and what software of releases 1.0 to 1.2 can rely on.
+     - ``make signoff-erratum``, a directed test of two bad beats in
+       consecutive cycles, and ``make fault-erratum``, in which that test
+       must fail on release 1.2's RTL (run ``erratum-1``)
+   * - F7
+     - Register duplication for fanout is one of the plan's tools. A copy
+       of a synchronizer stage, a toggle's edge detector or a reset
+       synchronizer's output can resolve a metastable input differently
+       from the original, so two parts of the engine would see one event or
+       one reset release in different cycles.
+     - minor
+     - Duplication excludes synchronizer stages, toggle edge detectors and
+       reset synchronizer outputs.
+     - ``crossings`` in the sign-off run, which holds each synchronizer
+       chain to its structure (every stage but the last feeds only the
+       next). It does not judge reconvergence, so a copy that forms a second
+       whole chain, or a copied edge detector, passes it, and no run looks
+       for one.
+   * - F8
+     - The plan promised every port-visible cycle and counter of release
+       1.2, but the chain links survive a reset and a power cycle, so the
+       same image after other history can take other cycles with the same
+       tokens. Run ``netsim-2`` saw one image take 1,328 cycles against
+       1,395 after BIST and a power cycle, with the same tokens. The cycles
+       from ``START`` to the first ``pix_tready`` and the BIST count cross
+       ``fab_clk`` and move with the clock ratio.
+     - minor
+     - The promise holds for equal macro contents, and cycles count from
+       the first accepted beat of an image (:doc:`specification`, Cycles at
+       the pins).
+     - ``make lockstep`` (run ``lockstep-1``) for the cycles, and run
+       ``netsim-3`` for equal macro contents
+   * - F9
+     - Release 1.2's ECO has its own patches, make steps, CI steps and
+       sign-off configuration on release 1.1's database, which release 2.0
+       replaces. The locked bench still reads its cache-off cases from
+       ``eco/eco1/cases``.
+     - minor
+     - The ECO's patches, make steps, CI steps and configuration retire.
+       The cache-off cases stay where the locked bench reads them, and
+       ``design.json`` lists them.
+     - ``lock`` and ``bench`` in the sign-off run
+   * - F10
+     - No fault. Worked at 833 ps, the budgets come out as the plan gives
+       them: 335 ps and 417 ps are the 1.1 GHz budgets scaled by 833 / 909,
+       the 1R1W power is 2.0 mW x 1.2 / 1.1 rounded up to 2.19 mW, and the
+       die stays 313.20 x 156.60 um (49,047 um²) under the 49,500 um² goal.
+     - none
+     - none needed
+     - ``sdc`` (port budgets), ``power``, ``ir`` and ``goals`` (die area)
+       in the sign-off run
