@@ -221,10 +221,12 @@ module engine_control (
   end
 
   // Report stream errors
-  // The toggle flips only on an image's first bad beat. Two bad beats in
-  // consecutive cycles would otherwise flip it back within one engine period,
-  // and the always-on side, which samples it on fab_clk, could miss both
-  // (the erratum of releases 1.0 to 1.2).
+  // The toggle flips only on the first of consecutive bad beats. Two bad beats
+  // in consecutive cycles would otherwise flip it back within one engine
+  // period, and the always-on side, which samples it on fab_clk, could miss
+  // both (the erratum of releases 1.0 to 1.2). Flips are now at least two
+  // engine cycles apart, longer than a fab_clk period, so a bad beat after a
+  // CLEAR still sets STREAM_ERROR.
   always_ff @(posedge engine_clk) begin
     if (!rst_n) begin
       stream_error_toggle <= 1'b0;
@@ -233,11 +235,7 @@ module engine_control (
       if (stream_error && !stream_error_seen) begin
         stream_error_toggle <= !stream_error_toggle;
       end
-      if (image_start) begin
-        stream_error_seen <= 1'b0;
-      end else if (stream_error) begin
-        stream_error_seen <= 1'b1;
-      end
+      stream_error_seen <= stream_error;
     end
   end
 
