@@ -212,4 +212,3 @@ FORCE:
 -include irmap.mk
 -include power.mk
 -include gates.mk
--include eco1.mk

@@ -7,8 +7,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS            ?= 4
 CI_SIGNOFF          = signoff run signoff/$(TOP).toml -j $(CI_JOBS)
 CI_OPENROAD         = openroad -no_init -no_splash -threads $(CI_JOBS) -exit
-CI_STEPS            = ci-model ci-units ci-function ci-eco1-config ci-eco1-function ci-place ci-equiv ci-early \
-                      ci-floorplan ci-floorplan-faults
+CI_STEPS            = ci-model ci-units ci-function ci-place ci-equiv ci-early ci-floorplan ci-floorplan-faults
 CI_UNIT_BENCHES     = $(sort $(wildcard tb/unit/run_*.sh))
 CI_MODE_SDC         = constraints/func.sdc constraints/off.sdc constraints/shift.sdc constraints/bist.sdc
 CI_STAGE_LOGS       = $(foreach stage,floorplan macros pins pdn scan place,$(BUILD)/$(stage)/log.txt)
@@ -85,17 +84,6 @@ endef
 ci-function:
 	$(call ci_logged,function,$(CI_SIGNOFF) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function)
 	$(call ci_verdict,function)
-
-# Tables that the ECO's configuration shares with the block's
-ci-eco1-config:
-	python3 scripts/check_config_pair.py signoff/$(TOP).toml $(ECO1_CONFIG)
-
-# Sign-off function checks of the ECO on the patched sources, which need no layout
-CI_ECO1_CHECKS ?= lock,design,bench
-
-ci-eco1-function: eco1-sources
-	$(call ci_logged,eco1-function,signoff run $(ECO1_CONFIG) -j $(CI_JOBS) --only $(CI_ECO1_CHECKS) --out $(BUILD)/signoff/ci-eco1-function)
-	$(call ci_verdict,eco1-function)
 
 # Flow through placement, and the placed design's constraints, macros and supplies
 ci-place: place

@@ -68,9 +68,8 @@ signoff-scan:
 	@grep -q '^SCAN PASS$$' $(SIGNOFF_OUT)/scan/sim.log
 
 # Known controls after reset, on the RTL
-RESET_DEFINES ?=
 signoff-reset:
-	$(call signoff_logged,$(SIGNOFF_OUT)/reset/sim.log,$(call sim_rtl,$(SIGNOFF_FILELIST),$(RESET_DEFINES) $(wildcard sim/macros/*.v sim/cells/*.v) scripts/signoff_reset_tb.sv,signoff_reset_tb),^(reset:|RESET |ERROR))
+	$(call signoff_logged,$(SIGNOFF_OUT)/reset/sim.log,$(call sim_rtl,$(SIGNOFF_FILELIST),$(wildcard sim/macros/*.v sim/cells/*.v) scripts/signoff_reset_tb.sv,signoff_reset_tb),^(reset:|RESET |ERROR))
 	@grep -q '^RESET PASS$$' $(SIGNOFF_OUT)/reset/sim.log
 
 # Utilization, outline, SLVT share and clock-tree slew of the final layout, one mode and corner at a time
@@ -182,10 +181,8 @@ fault-views-arc:
 	@python3 scripts/views_faults.py shift_arcs --pin 'ring_out_data[0]' --shift 30 $(FAULT_VIEW_LIB) $(FAULTS)/views-arc/$(notdir $(FAULT_VIEW_LIB))
 	$(call signoff_must_fail,views-arc,signoff-views SIGNOFF_LIBS=$(FAULTS)/views-arc/$(notdir $(FAULT_VIEW_LIB)),ring_out_data\[0\] setup slack .* in the model)
 
-# Whole sign-off of release 1.1 and of its ECO eco1: every stage to GDS and the views of both, the sign-off command
-# on each configuration, then the own scripts of each
-# The two sign-off runs go one after the other, because one run peaks at about 36 GB. Each run is a step of its own,
-# so that make -n lists the commands without starting them.
+# Whole sign-off: every stage to GDS and the views, the sign-off command, then the own scripts
+# The sign-off run is a step of its own, so that make -n lists the commands without starting it.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
@@ -193,8 +190,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@python3 scripts/check_python.py requirements.txt
 	@$(MAKE) --no-print-directory gds clocks views
-	@$(MAKE) --no-print-directory eco1-synth $(ECO1_LAYOUT_GOALS)
-	+$(call signoff_steps,signoff,signoff-match-engine signoff-match-engine-eco1 signoff-scripts signoff-scripts-eco1)
+	+$(call signoff_steps,signoff,signoff-match-engine signoff-scripts)
 
 signoff-match-engine:
 	signoff run signoff/match_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

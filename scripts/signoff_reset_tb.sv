@@ -154,11 +154,9 @@ module signoff_reset_tb;
     check("u_aon.isolation_n", dut.u_aon.isolation_n);
     check("u_aon.engine_on", dut.u_aon.engine_on);
     check("u_aon.engine_masked", dut.u_aon.engine_masked);
-`ifdef CONFIG_REGISTER
     check("u_aon.u_ahb_regs.cache_off", dut.u_aon.u_ahb_regs.cache_off);
     check("u_aon.start_cache_off", dut.u_aon.start_cache_off);
     check("u_core.cfg_cache_off", dut.u_core.cfg_cache_off);
-`endif
   endtask
 
   // Sample at the falling edge of each clock once the resets have been held long enough
@@ -181,9 +179,6 @@ module signoff_reset_tb;
   initial begin
     samples = 0;
     engine_came_up = 0;
-`ifdef CONFIG_REGISTER
-    $display("reset: CONFIG, its start copy and the engine's capture flop checked, no START issued");
-`endif
 
     // Hold both resets
     // 24 fab_clk cycles are 30 ns, past 16 eng_clk cycles too.
