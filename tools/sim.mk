@@ -33,6 +33,3 @@ sim_sdf_summary = sed -nE 's/^\[sdf\] .* cells ([0-9]+)\/[0-9]+ matched .*; IOPA
 # Turn the violation report into lines of time (ps), instance and check: $(1) report, $(2) output
 sim_violations = awk -F'\t' 'NR == 1 { if ($$1 != "t" || $$2 != "instance" || $$4 != "check") exit 2; next } \
   NF != 8 { exit 3 } { sub(/^\$$/, "", $$4); print $$1, $$2, $$4 }' $(1) > $(2)
-
-# Define a macro in every source of the run: $(1) name
-sim_define = +define+$(1)

@@ -10,8 +10,7 @@ PNR_TOOL      = laypnr
 PNR_THREADS   = 8
 PNR_RUN       = $(PNR_TOOL) -no_init -no_splash -exit -threads $(PNR_THREADS)
 PNR_HOOKS     = tools/layout.tcl
-ECO_HOOKS     = tools/layout_eco.tcl
-export PNR_HOOKS ECO_HOOKS
+export PNR_HOOKS
 
 # Simulation
 SIM_TOOL      = poppy
