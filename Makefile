@@ -17,12 +17,17 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 VIEWER       = openroad -no_init -exit
 KLAYOUT      = klayout -zz
 
+# Sign-off configuration and its locked limits
+SIGNOFF_CONFIG = signoff/match_engine_1200.toml
+SIGNOFF_LIMITS = signoff/match_engine_1200.limits.toml
+
 # Top parameters for synthesis, as NAME=VALUE words (the RTL's defaults if empty)
 PARAMETERS  ?=
 
 export PLATFORM_DIR
 export SDC
 export PARAMETERS
+export SIGNOFF_LIMITS
 
 SOURCES      = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' -e '/^+/d' $(FILELIST))
 CONSTRAINTS  = $(wildcard constraints/*.sdc)
@@ -137,6 +142,10 @@ $(BUILD)/eco/inputs.sha256: $(BUILD)/route/route.odb FORCE
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha256
 	$(call stage,eco,STAGE_IN=$(BUILD)/route/route.odb FINAL_DIR=$(BUILD)/final)
 
+# Files that a stage writes beside its database
+$(BUILD)/pdn/bumps.txt: $(BUILD)/pdn/pdn.odb ;
+$(BUILD)/eco/eco.spef $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v: $(BUILD)/eco/eco.odb ;
+
 # Clock pin slew of the final layout at the typical corner
 clocks: $(BUILD)/eco/clocks.txt
 $(BUILD)/eco/clocks.txt: $(BUILD)/eco/eco.odb flow/clocks.tcl flow/report.tcl $(PNR_HOOKS)
@@ -212,3 +221,5 @@ FORCE:
 -include irmap.mk
 -include power.mk
 -include gates.mk
+-include lockstep.mk
+-include erratum.mk

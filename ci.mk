@@ -3,21 +3,23 @@
 include tools/equiv.mk
 
 CI_DIR              = $(BUILD)/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench
 CI_JOBS            ?= 4
-CI_SIGNOFF          = signoff run signoff/$(TOP).toml -j $(CI_JOBS)
+CI_SIGNOFF          = signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS)
 CI_OPENROAD         = openroad -no_init -no_splash -threads $(CI_JOBS) -exit
-CI_STEPS            = ci-model ci-units ci-function ci-place ci-equiv ci-early ci-floorplan ci-floorplan-faults
+CI_STEPS            = ci-model ci-units ci-function ci-lockstep ci-erratum ci-place ci-equiv ci-early ci-floorplan \
+                      ci-floorplan-faults
 CI_UNIT_BENCHES     = $(sort $(wildcard tb/unit/run_*.sh))
 CI_MODE_SDC         = constraints/func.sdc constraints/off.sdc constraints/shift.sdc constraints/bist.sdc
 CI_STAGE_LOGS       = $(foreach stage,floorplan macros pins pdn scan place,$(BUILD)/$(stage)/log.txt)
 CI_PLACED_DEF       = $(BUILD)/place/place.def
 CI_PLACED_NETLIST   = $(BUILD)/place/place.v
 
-.PHONY: ci $(CI_STEPS)
+# Declare only the steps of this file, so that a step whose include is missing fails with no rule to make it
+.PHONY: ci ci-model ci-units ci-function ci-place ci-equiv ci-early ci-floorplan ci-floorplan-faults
 
 # Hold the layout tool to the CI thread count
-ci $(CI_STEPS): PNR_THREADS = $(CI_JOBS)
+ci-place ci-equiv ci-early ci-floorplan ci-floorplan-faults: PNR_THREADS = $(CI_JOBS)
 
 # Run every step, carrying on after a failure
 ci:

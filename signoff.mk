@@ -17,16 +17,23 @@ IR_LIMIT_PCT      = 3.0
 FAULTS            = $(BUILD)/own/faults
 SIGNOFF_STEPS     = signoff-scan signoff-reset signoff-layout signoff-power signoff-ir signoff-views \
                     handoff-sdc-check pin-table-check exceptions netsim-bist netsim-power signoff-ports netsim-ports \
-                    signoff-codes footprint-check power-figures
+                    signoff-codes footprint-check power-figures lockstep signoff-erratum
 FAULT_STEPS       = fault-scan-chain fault-scan-isolation fault-reset fault-layout fault-power fault-ir fault-views \
                     fault-views-cover fault-views-related fault-views-arc handoff-sdc-fault pin-table-fault \
                     exceptions-fault fault-irmap netsim-faults fault-ports fault-ports-wake \
-                    fault-ports-hold fault-netsim-ports fault-codes fault-footprint power-figures-faults
+                    fault-ports-hold fault-netsim-ports fault-codes fault-footprint power-figures-faults \
+                    fault-lockstep fault-erratum
 
-.PHONY: signoff-scripts signoff-scripts-faults signoff-layout-session $(SIGNOFF_STEPS) $(FAULT_STEPS)
+# Declare only the steps of this file
+# A step that names no rule, because its include is missing, must then fail with no rule to make it. Declared phony
+# or given a variable here, it would pass with nothing to be done.
+.PHONY: signoff-scripts signoff-scripts-faults signoff-layout-session signoff-scan signoff-reset signoff-layout \
+        signoff-power signoff-ir signoff-views fault-scan-chain fault-scan-isolation fault-reset fault-layout \
+        fault-power fault-ir fault-views fault-views-cover fault-views-related fault-views-arc
 
 # Hold the layout tool to four threads
-$(SIGNOFF_STEPS) $(FAULT_STEPS) signoff-layout-session: PNR_THREADS = 4
+signoff-layout signoff-layout-session signoff-ir signoff-views fault-layout fault-ir fault-views fault-views-cover \
+fault-views-related fault-views-arc: PNR_THREADS = 4
 
 # Run each step of a list, carrying on after a failure: $(1) name, $(2) steps
 define signoff_steps
@@ -186,14 +193,14 @@ fault-views-arc:
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-match-engine
+.PHONY: signoff signoff-run
 signoff:
 	@python3 scripts/check_python.py requirements.txt
 	@$(MAKE) --no-print-directory gds clocks views
-	+$(call signoff_steps,signoff,signoff-match-engine signoff-scripts)
+	+$(call signoff_steps,signoff,signoff-run signoff-scripts)
 
-signoff-match-engine:
-	signoff run signoff/match_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Small picture of the final layout for the README
 # The viewer leaves cells out of a small picture, so a full-size one is drawn and scaled down (needs Pillow).
