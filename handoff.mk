@@ -76,7 +76,7 @@ handoff_compare = python3 scripts/check_handoff_sdc.py --mode func --constraints
 # pix_tvalid budget cut by 10 ps, and the hold exception of pm_power_ack left out
 handoff-sdc-fault: $(HANDOFF_CHECK)/func/constraints.txt $(HANDOFF_DIR)/func.sdc
 	@mkdir -p $(HANDOFF_FAULTS)
-	@sed -E 's/^(set_input_delay )365\.000( .* -max .*\[get_ports \{pix_tvalid\}\])$$/\1355.000\2/' \
+	@sed -E 's/^(set_input_delay )335\.000( .* -max .*\[get_ports \{pix_tvalid\}\])$$/\1325.000\2/' \
 	  $(HANDOFF_DIR)/func.sdc > $(HANDOFF_FAULTS)/budget.sdc
 	@! cmp -s $(HANDOFF_DIR)/func.sdc $(HANDOFF_FAULTS)/budget.sdc || { echo "handoff-sdc-fault: no pix_tvalid budget to change"; exit 1; }
 	$(call handoff_session,$(HANDOFF_FAULTS)/budget.sdc,$(HANDOFF_FAULTS)/budget/handoff.txt)

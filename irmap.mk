@@ -43,7 +43,7 @@ $(IR_MAP_DIR)/activity.txt: $(IR_MAP_SAIF) scripts/ir_map.py
 
 # Solve each rail of the final database at the peak run's activity, fed at its bumps
 $(IR_MAP_DIR)/report.txt: $(IR_MAP_DB) $(IR_MAP_SPEF) $(IR_MAP_DIR)/activity.txt $(IR_MAP_BUMPS) \
-  scripts/ir_map.tcl flow/load.tcl $(CONSTRAINTS)
+  scripts/ir_map.tcl scripts/macro_power.tcl $(SIGNOFF_LIMITS) flow/load.tcl $(CONSTRAINTS)
 	@echo "irmap: solving each rail"
 	$(call signoff_logged,$(IR_MAP_DIR)/log.txt,THREADS=$(PNR_THREADS) STAGE_DIR=$(IR_MAP_DIR) STAGE_IN=$(IR_MAP_DB) SPEF=$(IR_MAP_SPEF) ACTIVITY=$(IR_MAP_DIR)/activity.txt BUMPS=$(IR_MAP_BUMPS) $(PNR_RUN) scripts/ir_map.tcl,^(ir_map:|\[ERROR|Error))
 	@test -s $@

@@ -102,7 +102,7 @@ signoff-power:
 signoff-ir:
 	$(call signoff_logged,$(SIGNOFF_OUT)/ir/log.txt,THREADS=$(PNR_THREADS) STAGE_DIR=$(SIGNOFF_OUT)/ir STAGE_IN=$(SIGNOFF_DB) BUMPS=$(SIGNOFF_BUMPS) IR_SCALE=$(IR_SCALE) $(PNR_RUN) scripts/signoff_ir.tcl,^(ir:|\[ERROR|Error))
 	@python3 scripts/signoff_ir.py --dir $(SIGNOFF_OUT)/ir --def $(SIGNOFF_DEF) --bumps $(SIGNOFF_BUMPS) \
-	  --scale $(IR_SCALE) --limit-pct $(IR_LIMIT_PCT)
+	  --scale $(IR_SCALE) --limit-pct $(IR_LIMIT_PCT) --limits $(SIGNOFF_LIMITS)
 
 # Abstract and timing models read as a top reads them, against the final netlist, DEF and routed block
 # Each model, timed alone under its mode's hand-off constraints, must give every port a slack within
@@ -114,7 +114,7 @@ signoff-views:
 	@python3 scripts/check_views.py --netlist $(SIGNOFF_NETLIST) --def $(SIGNOFF_DEF) --lef $(SIGNOFF_LEF) \
 	  $(addprefix --lib ,$(SIGNOFF_LIBS)) --tech $(TECH_LEF) --platform $(PLATFORM_DIR) --db $(SIGNOFF_DB) \
 	  --spef $(SIGNOFF_SPEF) --sdc '$(VIEWS_SDC)' --timer '$(PNR_RUN)' --tolerance $(VIEWS_TOLERANCE) \
-	  --out $(SIGNOFF_OUT)/views
+	  --limits $(SIGNOFF_LIMITS) --out $(SIGNOFF_OUT)/views
 
 # Require a step to fail on a bad input with a given message: $(1) fault, $(2) step and its variables, $(3) message
 define signoff_must_fail

@@ -18,7 +18,6 @@ from signoff_netlist import NetlistError
 TOP = "match_engine"
 CLOCKS = ("eng_clk", "fab_clk")
 RAILS = {"VDD_SW": "POWER", "VDD_AO": "POWER", "VSS": "GROUND"}
-LIMITS = Path("signoff/match_engine.limits.toml")
 HERE = Path(__file__).resolve().parent
 CORNER_TAGS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 SESSION_SECONDS = 600
@@ -677,6 +676,7 @@ def main():
     parser.add_argument("--sdc", required=True, help="each mode's constraints, with {mode} in the path")
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script in the layout tool")
     parser.add_argument("--tolerance", type=float, required=True, help="largest slack difference in ps")
+    parser.add_argument("--limits", required=True, help="locked limits of the sign-off configuration")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     out = Path(arguments.out)
@@ -686,9 +686,9 @@ def main():
     try:
         ports, declared = read_ports(arguments.netlist)
         die = read_die(arguments.def_file)
-        limits = tomllib.loads(LIMITS.read_text())
+        limits = tomllib.loads(Path(arguments.limits).read_text())
         supplies = finish_views.port_supplies(arguments.netlist, arguments.def_file)
-    except (ViewError, finish_views.ViewError, NetlistError, OSError) as error:
+    except (ViewError, finish_views.ViewError, NetlistError, OSError, tomllib.TOMLDecodeError) as error:
         say(f"FAIL: {error}")
         return 1
     say(f"{arguments.netlist}: {len(ports)} ports; die {die[0]} x {die[1]} um; supplies from the netlist and DEF: "

@@ -18,11 +18,11 @@ WHY = {
     ("interfaces.sdc", "set_max_delay $eng_period -to [get_ports $outputs]"):
         "Ends only at output ports that the mode gives no budget. The registers behind them keep every other "
         "check, and hold at these ports stays checked.",
-    ("interfaces.sdc", "set_max_delay 909 -ignore_clock_latency -from $async_in"):
+    ("interfaces.sdc", "set_max_delay $eng_period -ignore_clock_latency -from $async_in"):
         "Starts only at ``pm_power_req``, ``eng_rst_n`` and ``fab_rst_n``, which no register launches. The bound "
         "covers the wire and buffers up to their synchronizers, and also the reset paths through the "
         "synchronizer bypass described below.",
-    ("interfaces.sdc", "set_max_delay 909 -ignore_clock_latency -to [get_ports pm_power_ack]"):
+    ("interfaces.sdc", "set_max_delay $eng_period -ignore_clock_latency -to [get_ports pm_power_ack]"):
         "Ends only at the acknowledge pin, which the power manager synchronizes. The register behind it keeps its "
         "other checks.",
     ("interfaces.sdc", "set_false_path -hold -from $async_in"):
@@ -30,10 +30,10 @@ WHY = {
         "bounded by the maximum delay above, and paths that a register launches keep their hold checks.",
     ("interfaces.sdc", "set_false_path -hold -to [get_ports pm_power_ack]"):
         "Removes only the hold check at the acknowledge pin. Its setup stays bounded by the maximum delay above.",
-    ("interfaces.sdc", "set_max_delay 909 -ignore_clock_latency -from [get_clocks eng_clk] -to [get_clocks fab_clk]"):
+    ("interfaces.sdc", "set_max_delay $eng_period -ignore_clock_latency -from [get_clocks eng_clk] -to [get_clocks fab_clk]"):
         "Matches only paths from ``eng_clk`` to ``fab_clk``, which are asynchronous. Setup between them becomes a "
         "bound of one engine period without clock latency.",
-    ("interfaces.sdc", "set_max_delay 909 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks eng_clk]"):
+    ("interfaces.sdc", "set_max_delay $eng_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks eng_clk]"):
         "Matches only paths from ``fab_clk`` to ``eng_clk``, which are asynchronous. Setup between them becomes a "
         "bound of one engine period without clock latency.",
     ("interfaces.sdc", "set_false_path -hold -from [get_clocks eng_clk] -to [get_clocks fab_clk]"):

@@ -84,13 +84,15 @@ foreach name $missing {
 report_activity_annotation
 
 # Give the macros their specified power
-# Each macro is taken as accessed in every cycle, at 3.5 mW for a 256x128 or 64x256 SRAM and 2.0 mW for a register
-# file, in place of what its Liberty view gives.
-set macro_power {fakeram_256x128 3.5e-3 fakeram7_64x256 3.5e-3 fakeregfile_128x64 2.0e-3}
+# Each macro is taken as accessed in every cycle, at the power that the locked limits give its master, in place of
+# what its Liberty view gives.
+source scripts/macro_power.tcl
+set macro_power [read_macro_power $::env(SIGNOFF_LIMITS)]
 set macro_total 0.0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![dict exists $macro_power $master]} continue
+  if {![[$inst getMaster] isBlock]} continue
+  if {![dict exists $macro_power $master]} { error "ir_map: $::env(SIGNOFF_LIMITS) gives no power for macro $master" }
   set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
   set macro_total [expr {$macro_total + [dict get $macro_power $master]}]
 }

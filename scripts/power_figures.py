@@ -291,7 +291,7 @@ def main():
     activity.add_argument("--scope", required=True)
     activity.add_argument("--out", required=True)
     activity.add_argument("--clock", default="eng_clk")
-    activity.add_argument("--period-ns", type=float, default=0.909)
+    activity.add_argument("--period-ns", type=float, default=0.833)
     activity.add_argument("--cycles", type=int, default=0, help="length of the window; 0 for the whole run")
     table = commands.add_parser("table", help="figures of each state beside those of release 1.0")
     table.add_argument("--dir", required=True)

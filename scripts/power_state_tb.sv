@@ -39,7 +39,7 @@ module power_state_tb;
   logic [15:0]  scan_out;
 
   string   state = "idle";
-  real     eng_period_ns = 0.909;
+  real     eng_period_ns = 0.833;
   real     window_from_ns = 1000.0;
   int      window_cycles = 2000;
   bit      in_window = 1'b0;

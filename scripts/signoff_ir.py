@@ -6,6 +6,7 @@ import csv
 import re
 import struct
 import sys
+import tomllib
 import zlib
 from pathlib import Path
 
@@ -95,6 +96,27 @@ def draw_map(path, rail, points, drops, die, bumps, scale):
     write_png(path, canvas)
 
 
+def macro_power(def_file, limits):
+    """Return the count of macros in the DEF and their power in mW at the limits' macro_mw."""
+    power = tomllib.loads(Path(limits).read_text()).get("power", {}).get("macro_mw", {})
+    if not power:
+        raise ValueError(f"{limits} gives no [power] macro_mw")
+    count = 0
+    total = 0.0
+    with open(def_file) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS "):
+                break
+        for line in handle:
+            if line.startswith("END COMPONENTS"):
+                return count, total
+            words = line.split()
+            if len(words) > 2 and words[0] == "-" and words[2] in power:
+                count += 1
+                total += float(power[words[2]])
+    raise ValueError(f"{def_file}: no COMPONENTS section")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
@@ -102,6 +124,7 @@ def main():
     parser.add_argument("--bumps", required=True)
     parser.add_argument("--scale", type=float, required=True)
     parser.add_argument("--limit-pct", type=float, required=True)
+    parser.add_argument("--limits", required=True, help="locked limits with the specified macro power")
     arguments = parser.parse_args()
     folder = Path(arguments.dir)
     problems = []
@@ -119,10 +142,18 @@ def main():
                 net, x, y, _ = line.split()
                 bumps[net].append((float(x), float(y)))
         report = (folder / "report.txt").read_text()
-    except (OSError, AttributeError, ValueError, KeyError) as error:
+        macros, macro_mw = macro_power(arguments.def_file, arguments.limits)
+        solved_mw = float(re.match(r"power at the workload: cells \S+ mW, macros (\S+) mW", report).group(1))
+    except (OSError, AttributeError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
         say(f"FAIL: inputs unread: {error}")
         return 1
     say(report.splitlines()[0])
+
+    # Hold the solved macro power to the limits
+    say(f"{macros} macros at {macro_mw:.2f} mW by {arguments.limits}, {solved_mw:.1f} mW in the solution")
+    if macros == 0 or abs(solved_mw - macro_mw) > 0.051:
+        problems.append(f"the solution takes {solved_mw:.1f} mW for the macros, {arguments.limits} gives "
+                        f"{macro_mw:.2f} mW for {macros}")
     pattern = re.compile(rf"^(\S+)\s+worst drop .*, (\S+) mV \(\S+\) at {arguments.scale:.2f} times$", re.M)
     summary = {net: float(value) for net, value in pattern.findall(report)}
 

@@ -120,7 +120,11 @@ module signoff_ports_tb;
   );
 
   // Clocks at their functional periods, fab_clk shifted so that the phases slide
-  always #0.4545 eng_clk = ~eng_clk;
+  // 833 ps does not halve on the 1 ps grid, so eng_clk is low for 1 ps less than it is high.
+  always begin
+    #0.416 eng_clk = 1'b1;
+    #0.417 eng_clk = 1'b0;
+  end
 
   initial begin
     #0.314;

@@ -83,7 +83,11 @@ module signoff_power_tb;
   signoff_power_forces forces ();
 
   // Clocks at their functional periods
-  always #0.4545 eng_clk = ~eng_clk;
+  // 833 ps does not halve on the 1 ps grid, so eng_clk is low for 1 ps less than it is high.
+  always begin
+    #0.416 eng_clk = 1'b1;
+    #0.417 eng_clk = 1'b0;
+  end
   always #0.625 fab_clk = ~fab_clk;
 
   // Wait for the acknowledge to reach a level

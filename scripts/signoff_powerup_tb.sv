@@ -87,7 +87,11 @@ module signoff_powerup_tb;
     .scan_out      (scan_out)
   );
 
-  always #0.4545 eng_clk = ~eng_clk;
+  // Run eng_clk at 833 ps, low for 1 ps less than high because 833 ps does not halve on the 1 ps grid
+  always begin
+    #0.416 eng_clk = 1'b1;
+    #0.417 eng_clk = 1'b0;
+  end
 
   initial begin
     #0.314;
@@ -327,7 +331,7 @@ module signoff_powerup_tb;
 
   // Watchdog
   initial begin
-    #(WATCHDOG_CYCLES * 0.909);
+    #(WATCHDOG_CYCLES * 0.833);
     stop($sformatf("watchdog: %0d of %0d tokens after %0d cycles", token_next, token_count, WATCHDOG_CYCLES));
   end
 
