@@ -21,8 +21,8 @@ SIGNOFF_STEPS     = signoff-scan signoff-reset signoff-layout signoff-power sign
 FAULT_STEPS       = fault-scan-chain fault-scan-isolation fault-reset fault-layout fault-power fault-ir fault-views \
                     fault-views-cover fault-views-related fault-views-arc handoff-sdc-fault pin-table-fault \
                     exceptions-fault fault-irmap netsim-faults fault-ports fault-ports-wake \
-                    fault-ports-hold fault-netsim-ports fault-codes fault-footprint power-figures-faults \
-                    fault-lockstep fault-erratum
+                    fault-ports-hold fault-netsim-ports fault-codes fault-footprint fault-footprint-abstract \
+                    power-figures-faults fault-lockstep fault-erratum
 
 # Declare only the steps of this file
 # A step that names no rule, because its include is missing, must then fail with no rule to make it. Declared phony
@@ -280,11 +280,12 @@ fault-codes:
 	@sed 's#^$(SIGNOFF_RTL)/back/code_builder.sv$$#$(FAULTS)/codes/code_builder.sv#' $(SIGNOFF_FILELIST) > $(FAULTS)/codes/files.f
 	$(call signoff_must_fail,codes,signoff-codes SIGNOFF_FILELIST=$(FAULTS)/codes/files.f,code lengths of the red alphabet)
 
-# Footprint against release 1.0: die, rows, macros, pins, rail wiring, bumps and the abstract
-FOOTPRINT_REFERENCE = runs/footprint_release_1_0.txt
+# Footprint against release 1.2, whose die, pins, bumps, upper rails and abstract a top has placed
+FOOTPRINT_REFERENCE = runs/footprint_release_1_2.txt
 FOOTPRINT_ALLOW     = runs/footprint_allowances.toml
+FOOTPRINT_ORIGIN   ?=
 
-.PHONY: footprint-check fault-footprint
+.PHONY: footprint-check footprint-reference fault-footprint fault-footprint-abstract
 
 footprint-check:
 	@python3 scripts/check_footprint.py summary --def $(SIGNOFF_DEF) --bumps $(SIGNOFF_BUMPS) --lef $(SIGNOFF_LEF) \
@@ -292,12 +293,27 @@ footprint-check:
 	@python3 scripts/check_footprint.py compare $(SIGNOFF_OUT)/footprint/summary.txt $(FOOTPRINT_REFERENCE) \
 	  --allow $(FOOTPRINT_ALLOW) --out $(SIGNOFF_OUT)/footprint/differences.txt
 
+# Write the reference from a released layout, named in FOOTPRINT_ORIGIN, as in
+#   make footprint-reference SIGNOFF_DEF=... SIGNOFF_BUMPS=... SIGNOFF_LEF=... FOOTPRINT_ORIGIN='the release 1.2 layout'
+footprint-reference:
+	@test -n "$(FOOTPRINT_ORIGIN)" || { echo "footprint-reference: name the layout in FOOTPRINT_ORIGIN"; exit 1; }
+	@python3 scripts/check_footprint.py summary --def $(SIGNOFF_DEF) --bumps $(SIGNOFF_BUMPS) --lef $(SIGNOFF_LEF) \
+	  --origin "$(FOOTPRINT_ORIGIN)" --out $(FOOTPRINT_REFERENCE)
+
 # tok_tvalid moved 0.144 um along the south edge in a copy of the final DEF, whose unit is 1 nm
 fault-footprint:
 	@mkdir -p $(FAULTS)/footprint
 	@awk '/^    - tok_tvalid /{pin=1} pin && /\+ (PLACED|FIXED) \(/{$$4 += 144; pin=0} {print}' $(SIGNOFF_DEF) > $(FAULTS)/footprint/$(TOP).def
 	@! cmp -s $(SIGNOFF_DEF) $(FAULTS)/footprint/$(TOP).def || { echo "fault-footprint: no tok_tvalid pin to move"; exit 1; }
 	$(call signoff_must_fail,footprint,footprint-check SIGNOFF_DEF=$(FAULTS)/footprint/$(TOP).def,changed: pin tok_tvalid)
+
+# One space added to the SIZE line of a copy of the abstract, which changes no shape
+fault-footprint-abstract:
+	@mkdir -p $(FAULTS)/footprint-abstract
+	@sed '0,/^  SIZE / s/^\(  SIZE .*\);$$/\1 ;/' $(SIGNOFF_LEF) > $(FAULTS)/footprint-abstract/$(TOP).lef
+	@! cmp -s $(SIGNOFF_LEF) $(FAULTS)/footprint-abstract/$(TOP).lef || { echo "fault-footprint-abstract: no SIZE line"; exit 1; }
+	$(call signoff_must_fail,footprint-abstract,footprint-check SIGNOFF_LEF=$(FAULTS)/footprint-abstract/$(TOP).lef,\
+	  DIFF changed: lef sha256)
 
 # Power-up through power_control from a random engine state, one run for each seed, on the RTL
 # Only a start state with the reset count at eight or more and the window flop at 0 needs engine_waking to open the

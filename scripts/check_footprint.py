@@ -14,8 +14,9 @@ from pathlib import Path
 MACRO_MASTERS = ("fakeram*", "fakeregfile*")
 RAILS = ("VDD_SW", "VDD_AO", "VSS")
 LISTED_LAYERS = ("M9",)
-# A top has placed the block by these, so no allowance can cover a change to them
-FROZEN = ("die", "macro ", "pin ", "bump ", "lef size", "lef pin ")
+# A top has placed the block by these, so no allowance can cover a change to them: the die, the pins and their order
+# on each edge, the bumps, the rails on M8 and M9 with the vias between them, and every byte of the abstract
+FROZEN = ("die", "pin *", "bump *", "rail * M8", "rail * M9", "rail * M9 *", "lef *")
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+(-?\d+))?\s*\)")
 PIN_LAYER = re.compile(r"\+ LAYER (\S+)(?: \+ MASK \d+)?(?: \+ (?:SPACING|DESIGNRULEWIDTH) \d+)?"
                        r" (\( [^)]*\) \( [^)]*\))")
@@ -117,6 +118,15 @@ def pin_shapes(text, dbu):
     return status, shapes
 
 
+def pin_edge(box, die, dbu):
+    """Return the die edge nearest a pin shape, and the shape's centre along that edge."""
+    x0, y0, x1, y1 = (float(value) for value in box.split())
+    left, bottom, right, top = (value / dbu for value in die)
+    gaps = {"west": x0 - left, "east": right - x1, "south": y0 - bottom, "north": top - y1}
+    edge = min(gaps, key=gaps.get)
+    return edge, (y0 + y1) / 2 if edge in ("west", "east") else (x0 + x1) / 2
+
+
 def wire_elements(text, dbu):
     """Split special wiring into elements: (layer, kind, canonical text)."""
     elements = []
@@ -216,9 +226,10 @@ def summarize_def(path, lines):
         lines.append(f"macro {words[1]} = {words[2]} {place.group(1)} {um(place.group(2), dbu)} "
                      f"{um(place.group(3), dbu)} {place.group(4)}")
 
-    # Write each pin in place
+    # Write each pin in place, and the order of the pins along each edge
     if not pins:
         raise FootprintError(f"{path}: no pins")
+    edges = defaultdict(list)
     for name in sorted(pins):
         text = pins[name]
         status, shapes = pin_shapes(text, dbu)
@@ -233,6 +244,13 @@ def summarize_def(path, lines):
         else:
             lines.append(f"pin {name} = {status} {kind}, {len(shapes)} shapes")
             lines.extend(counted(f"pin {name} shape {layer} {box}" for layer, box in shapes))
+        if use and use.group(1) in ("POWER", "GROUND"):
+            continue
+        edge, place = pin_edge(shapes[0][1], die, dbu)
+        edges[edge].append((place, name))
+    for edge in ("north", "south", "west", "east"):
+        if edges[edge]:
+            lines.append(f"pin order {edge} = {' '.join(name for _, name in sorted(edges[edge]))}")
 
     # Hash the rail wiring of each layer, and list the top layer's straps
     for net in RAILS:
@@ -327,6 +345,7 @@ def summarize_lef(path, lines):
     if not pins:
         raise FootprintError(f"{path}: no PIN")
 
+    lines.append(f"lef sha256 = {hashlib.sha256(Path(path).read_bytes()).hexdigest()}")
     lines.append(f"lef macro = {macro}")
     lines.append(f"lef size = {size}")
     lines.extend(header)
@@ -355,8 +374,8 @@ def summary(arguments):
     lines = [
         "# Footprint of match_engine",
         f"# Written by scripts/check_footprint.py summary from {arguments.origin}.",
-        "# Die, rows, tracks, regions, macros, pins and rail wiring from the final DEF, bumps from the power grid,",
-        "# and the abstract's size, pins and obstructions, in um. A hash stands for a sorted list of shapes.",
+        "# Die, rows, tracks, regions, macros, pins, pin order and rail wiring from the final DEF, bumps from the power",
+        "# grid, and the abstract's sha256, size, pins and obstructions, in um. A hash stands for a sorted list of shapes.",
     ]
     say(f"reading {arguments.def_file}")
     macros, pins = summarize_def(arguments.def_file, lines)
@@ -420,7 +439,7 @@ def compare(arguments):
     report = []
     for key, text in differences:
         match = None
-        if not key.startswith(FROZEN):
+        if not any(fnmatch.fnmatchcase(key, pattern) for pattern in FROZEN):
             match = next((index for index, entry in enumerate(allowances) if fnmatch.fnmatchcase(key, entry["key"])),
                          None)
         if match is None:
