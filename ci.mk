@@ -109,8 +109,10 @@ ci-early: place
 # Floorplan and scan targets
 ci-floorplan: place
 	@mkdir -p $(CI_DIR)
-	python3 scripts/check_floorplan.py --def $(CI_PLACED_DEF) --platform $(PLATFORM_DIR) --json $(CI_DIR)/floorplan.json
+	python3 scripts/check_floorplan.py --def $(CI_PLACED_DEF) --platform $(PLATFORM_DIR) --limits $(SIGNOFF_LIMITS) \
+	  --json $(CI_DIR)/floorplan.json
 
 # Floorplan check on planted faults
 ci-floorplan-faults: place
-	python3 scripts/floorplan_faults.py --def $(CI_PLACED_DEF) --platform $(PLATFORM_DIR) --out $(CI_DIR)/faults
+	python3 scripts/floorplan_faults.py --def $(CI_PLACED_DEF) --platform $(PLATFORM_DIR) --limits $(SIGNOFF_LIMITS) \
+	  --out $(CI_DIR)/faults

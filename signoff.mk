@@ -15,11 +15,11 @@ LAYOUT_MODES     ?= func off shift bist
 IR_SCALE          = 1.25
 IR_LIMIT_PCT      = 3.0
 FAULTS            = $(BUILD)/own/faults
-SIGNOFF_STEPS     = signoff-scan signoff-reset signoff-layout signoff-power signoff-ir signoff-views \
+SIGNOFF_STEPS     = signoff-scan signoff-reset signoff-layout signoff-floorplan signoff-power signoff-ir signoff-views \
                     handoff-sdc-check pin-table-check exceptions netsim-bist netsim-power signoff-ports netsim-ports \
                     signoff-codes footprint-check power-figures lockstep signoff-erratum
-FAULT_STEPS       = fault-scan-chain fault-scan-isolation fault-reset fault-layout fault-power fault-ir fault-views \
-                    fault-views-cover fault-views-related fault-views-arc handoff-sdc-fault pin-table-fault \
+FAULT_STEPS       = fault-scan-chain fault-scan-isolation fault-reset fault-layout fault-floorplan fault-power fault-ir \
+                    fault-views fault-views-cover fault-views-related fault-views-arc handoff-sdc-fault pin-table-fault \
                     exceptions-fault fault-irmap netsim-faults fault-ports fault-ports-wake \
                     fault-ports-hold fault-netsim-ports fault-codes fault-footprint fault-footprint-abstract \
                     power-figures-faults fault-lockstep fault-erratum
@@ -28,8 +28,9 @@ FAULT_STEPS       = fault-scan-chain fault-scan-isolation fault-reset fault-layo
 # A step that names no rule, because its include is missing, must then fail with no rule to make it. Declared phony
 # or given a variable here, it would pass with nothing to be done.
 .PHONY: signoff-scripts signoff-scripts-faults signoff-layout-session signoff-scan signoff-reset signoff-layout \
-        signoff-power signoff-ir signoff-views fault-scan-chain fault-scan-isolation fault-reset fault-layout \
-        fault-power fault-ir fault-views fault-views-cover fault-views-related fault-views-arc
+        signoff-floorplan signoff-power signoff-ir signoff-views fault-scan-chain fault-scan-isolation fault-reset \
+        fault-layout fault-floorplan fault-power fault-ir fault-views fault-views-cover fault-views-related \
+        fault-views-arc
 
 # Hold the layout tool to four threads
 signoff-layout signoff-layout-session signoff-ir signoff-views fault-layout fault-ir fault-views fault-views-cover \
@@ -92,6 +93,12 @@ signoff-layout-session:
 	$(call signoff_logged,$(SIGNOFF_OUT)/layout/$(MODE)-$(CORNER).log,DEF=$(SIGNOFF_DEF) MODE=$(MODE) CORNER=$(CORNER) \
 	  REPORT=$(SIGNOFF_OUT)/layout/$(MODE)-$(CORNER).txt $(PNR_RUN) scripts/signoff_layout.tcl,^(signoff_layout:|\[ERROR|Error))
 
+# Floorplan and scan targets of the final layout, its fillers left out of the utilization
+signoff-floorplan:
+	@mkdir -p $(SIGNOFF_OUT)/floorplan
+	@python3 scripts/check_floorplan.py --def $(SIGNOFF_DEF) --platform $(PLATFORM_DIR) --limits $(SIGNOFF_LIMITS) \
+	  --stage final --json $(SIGNOFF_OUT)/floorplan/rules.json
+
 # Engine forced to X while isolated, on the final netlist
 signoff-power:
 	@python3 scripts/signoff_power.py --netlist $(SIGNOFF_NETLIST) --def $(SIGNOFF_DEF) --out $(SIGNOFF_OUT)/power
@@ -149,6 +156,11 @@ fault-reset:
 fault-layout:
 	@python3 tests/faults/slvt_def.py $(SIGNOFF_DEF) $(FAULTS)/layout/$(TOP).def
 	$(call signoff_must_fail,layout,signoff-layout SIGNOFF_DEF=$(FAULTS)/layout/$(TOP).def LAYOUT_MODES=func,SLVT share)
+
+# Faults planted in copies of the final DEF, each of which its rule must catch
+fault-floorplan:
+	@python3 scripts/floorplan_faults.py --def $(SIGNOFF_DEF) --platform $(PLATFORM_DIR) --limits $(SIGNOFF_LIMITS) \
+	  --stage final --out $(FAULTS)/floorplan
 
 # tok_tvalid clamp replaced by a buffer
 fault-power:

@@ -12,9 +12,9 @@ from pathlib import Path
 
 TARGET_UTILIZATION = 52.0
 # The placed cells must reach the band's 51% once the clock trees, repair and hold buffers are in: they added 0.7
-# points from placement to the ECO in run eco-4. The final layout is held to 52% +-1 by signoff_layout.py.
+# points from placement to the ECO in run eco-4. The final layout, without its fillers, is held to the band itself.
 PLACEMENT_GROWTH = 0.7
-UTILIZATION_RANGE = (51.0 - PLACEMENT_GROWTH, 53.0)
+UTILIZATION_RANGE = {"placed": (51.0 - PLACEMENT_GROWTH, 53.0), "final": (51.0, 53.0)}
 ASPECT_RATIO = 2.0
 ASPECT_TOLERANCE = 0.005
 MACRO_ORIENTATIONS = ("N", "FN")
@@ -297,9 +297,13 @@ def core_of(design, sites):
     return (x0, y0, x1, y1)
 
 
-def check_utilization(report, design, masters, core):
+def check_utilization(report, design, masters, core, stage):
     cells = taps = blocks = 0.0
+    fillers = 0
     for name, (master_name, _) in design.components.items():
+        if master_name.startswith("FILLER"):
+            fillers += 1
+            continue
         master = masters[master_name]
         area = master.width * master.height
         if master.is_block:
@@ -311,13 +315,13 @@ def check_utilization(report, design, masters, core):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * (cells + taps + blocks) / core_area
     problems = []
-    low, high = UTILIZATION_RANGE
+    low, high = UTILIZATION_RANGE[stage]
     if not low <= utilization <= high:
         problems.append(f"utilization {utilization:.1f}% is outside {low:.1f} to {high:.1f}%")
     report.add("utilization", problems,
-               f"{utilization:.1f}% placed (target {TARGET_UTILIZATION:.0f}% at the end, at least {low:.1f}% placed): "
-               f"cells {cells:.0f}, taps {taps:.0f}, "
-               f"macros {blocks:.0f} over a core of {core_area:.0f} um2")
+               f"{utilization:.1f}% {stage} (target {TARGET_UTILIZATION:.0f}% at the end, {low:.1f}% to {high:.1f}% "
+               f"{stage}): cells {cells:.0f}, taps {taps:.0f}, macros {blocks:.0f} over a core of {core_area:.0f} um2, "
+               f"{fillers} fillers left out")
 
 
 def check_outline(report, design, core):
@@ -401,10 +405,13 @@ def layer_range(layers, text):
     return layers[layers.index(first):layers.index(last) + 1]
 
 
-def check_routing_layers(report, design, layers, commands, limits):
+def check_routing_layers(report, design, layers, commands, limits, stage):
     top = limits.get("routing", {}).get("top_layer", "M7")
     top_supply = limits.get("routing", {}).get("top_supply_layer", "M9")
     allowed = layer_range(layers, f"{LOWEST_SIGNAL_LAYER}-{top}")
+
+    # Let routed signals reach the cells' pins on the lowest layer
+    wired = layer_range(layers, f"{layers[0]}-{top}") if stage == "final" else allowed
     problems = []
     found = 0
 
@@ -436,14 +443,14 @@ def check_routing_layers(report, design, layers, commands, limits):
             problems += [f"supply net {name} has wires on {layer}" for layer in wires
                          if layers.index(layer) > layers.index(top_supply)]
         else:
-            problems += [f"signal net {name} has wires on {layer}" for layer in wires if layer not in allowed]
+            problems += [f"signal net {name} has wires on {layer}" for layer in wires if layer not in wired]
     for name, use in design.special_nets.items():
         if use not in ("POWER", "GROUND"):
             problems.append(f"special net {name} is not a supply (USE {use or 'unset'})")
     power_only = [layer for layer in layers if layers.index(top) < layers.index(layer) <= layers.index(top_supply)]
     report.add("routing layers", problems,
-               f"signals on {allowed[0]} to {allowed[-1]} in the flow's settings, pins and wires, "
-               f"{' and '.join(power_only)} for supplies only")
+               f"signals on {allowed[0]} to {allowed[-1]} in the flow's settings and pins, on {wired[0]} to "
+               f"{wired[-1]} in wires, {' and '.join(power_only)} for supplies only")
 
 
 def check_always_on(report, design, masters):
@@ -729,7 +736,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--flow", default="flow")
-    parser.add_argument("--limits", default="signoff/match_engine.limits.toml")
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--stage", choices=UTILIZATION_RANGE, default="placed", help="placed, or final with fillers")
     parser.add_argument("--json")
     arguments = parser.parse_args()
     start = time.time()
@@ -752,7 +760,7 @@ def main():
     # Hold the design to each rule
     report = Report()
     core = core_of(design, sites)
-    check_utilization(report, design, masters, core)
+    check_utilization(report, design, masters, core, arguments.stage)
     check_outline(report, design, core)
     if halo is None:
         report.add("keep-outs", ["flow/plan.tcl sets no halo"], "no halo setting")
@@ -760,7 +768,7 @@ def main():
         check_keepouts(report, design, masters, halo)
     check_pin_sides(report, design)
     check_macro_orientation(report, design, masters)
-    check_routing_layers(report, design, layers, commands, limits)
+    check_routing_layers(report, design, layers, commands, limits, arguments.stage)
     check_always_on(report, design, masters)
     check_always_on_inputs(report, design, masters)
     lengths = check_scan_chains(report, design, masters)

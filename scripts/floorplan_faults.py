@@ -29,7 +29,7 @@ def rotate_macro(text):
 
 def move_pin(text):
     die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
-    match = re.search(r"(    - pix_tvalid .*?\+ PLACED \( )(\d+) (\d+)( \) )(\w+)", text, re.S)
+    match = re.search(r"(    - pix_tvalid .*?\+ (?:PLACED|FIXED) \( )(\d+) (\d+)( \) )(\w+)", text, re.S)
     changed = text[:match.start()] + match.group(1) + f"{match.group(2)} {int(die.group(2)) + 42}" \
         + match.group(4) + "N" + text[match.end():]
     return changed, f"pix_tvalid moved from the north edge to the south edge at x {int(match.group(2)) / 1000:.3f} um"
@@ -84,6 +84,22 @@ def switch_reset_buffer(text):
     return changed, f"{name}, the first buffer of eng_rst_n, moved out of its group to y {y / 1000:.3f} um"
 
 
+def fill_with_taps(text):
+    start, end = section_span(text, "COMPONENTS")
+    pattern = re.compile(r"^(    - \S+ )FILLER_ASAP7_75t_R( )", re.M)
+    fillers = list(pattern.finditer(text, start, end))
+    if not fillers:
+        raise ValueError("no FILLER_ASAP7_75t_R in the DEF")
+    chosen = fillers[::3]
+    parts = []
+    last = 0
+    for match in chosen:
+        parts += [text[last:match.start()], match.group(1), "TAPCELL_ASAP7_75t_R", match.group(2)]
+        last = match.end()
+    return "".join(parts) + text[last:], f"{len(chosen)} of {len(fillers)} two-site fillers turned into taps"
+
+
+# Faults by stage: name, planting function, rule that must catch it
 FAULTS = [
     ("rotated_macro", rotate_macro, "macro orientation"),
     ("pin_on_wrong_side", move_pin, "pin sides"),
@@ -92,14 +108,16 @@ FAULTS = [
     ("cell_in_halo", enter_halo, "keep-outs"),
     ("switched_reset_buffer", switch_reset_buffer, "always-on inputs"),
 ]
+FINAL_FAULTS = [("fillers_as_taps", fill_with_taps, "utilization")]
 
 
-def run_check(def_file, platform, folder, name):
+def run_check(def_file, arguments, folder, name):
     summary = folder / f"{name}.json"
     log = folder / f"{name}.log"
     with open(log, "w") as handle:
-        result = subprocess.run([sys.executable, str(CHECK), "--def", str(def_file), "--platform", platform,
-                                 "--json", str(summary)], stdout=handle, stderr=subprocess.STDOUT)
+        result = subprocess.run([sys.executable, str(CHECK), "--def", str(def_file), "--platform", arguments.platform,
+                                 "--limits", arguments.limits, "--stage", arguments.stage, "--json", str(summary)],
+                                stdout=handle, stderr=subprocess.STDOUT)
     if not summary.exists():
         return result.returncode, None, log
     return result.returncode, json.loads(summary.read_text()), log
@@ -109,21 +127,24 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--stage", choices=("placed", "final"), default="placed")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     folder = Path(arguments.out)
     folder.mkdir(parents=True, exist_ok=True)
 
     say(f"checking the clean copy {arguments.def_file}")
-    _, clean, log = run_check(arguments.def_file, arguments.platform, folder, "clean")
+    _, clean, log = run_check(arguments.def_file, arguments, folder, "clean")
     if clean is None:
         say(f"the check did not run on the clean copy, see {log}")
         return 1
     clean_passed = {rule["rule"] for rule in clean["rules"] if rule["passed"]}
     text = Path(arguments.def_file).read_text()
 
+    faults = FAULTS + (FINAL_FAULTS if arguments.stage == "final" else [])
     caught = 0
-    for name, plant, expected in FAULTS:
+    for name, plant, expected in faults:
         try:
             changed, change = plant(text)
         except (AttributeError, IndexError, ValueError) as error:
@@ -132,7 +153,7 @@ def main():
         bad = folder / f"{name}.def"
         bad.write_text(changed)
         say(f"{name}: {change}")
-        status, summary, log = run_check(bad, arguments.platform, folder, name)
+        status, summary, log = run_check(bad, arguments, folder, name)
         if summary is None:
             say(f"{name}: the check did not run, see {log}")
             continue
@@ -151,8 +172,8 @@ def main():
             caught += 1
         bad.unlink()
 
-    say(f"{caught} of {len(FAULTS)} faults caught")
-    return 0 if caught == len(FAULTS) else 1
+    say(f"{caught} of {len(faults)} faults caught")
+    return 0 if caught == len(faults) else 1
 
 
 if __name__ == "__main__":
