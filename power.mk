@@ -26,7 +26,7 @@ POWER_BENCH          = $(BENCH_DIR)/match_engine_tb.sv $(wildcard $(BENCH_DIR)/m
                        $(wildcard sim/macros/*.v)
 POWER_FAULTS         = $(POWER_DIR)/faults
 
-.PHONY: power-figures power-figures-faults
+.PHONY: power-figures power-figures-faults power-release power-release-fault
 
 power-figures: $(POWER_OUT)/figures.csv
 
@@ -127,3 +127,24 @@ power-figures-faults: $(POWER_OUT)/held/activity.txt
 	  || { tail -5 $(POWER_FAULTS)/activity/log.txt; echo "power-figures-faults: the session failed for another reason"; exit 1; }
 	@test ! -e $(POWER_FAULTS)/activity/held.tsv || { echo "power-figures-faults: a table was left behind"; exit 1; }
 	@echo "power-figures-faults: failed as they must"
+
+# Figures beside those of release 1.2
+POWER_RELEASE = runs/power_release_1_2.csv
+
+power-release: $(POWER_OUT)/figures.csv $(POWER_RELEASE) scripts/power_figures.py
+	@python3 scripts/power_figures.py releases --before $(POWER_RELEASE) --after $(POWER_OUT)/figures.csv \
+	  --before-label 1.2 --after-label 2.0 --out $(POWER_OUT)/releases.csv
+
+# Figures without their off state, which the comparison must refuse
+power-release-fault: $(POWER_OUT)/figures.csv
+	@mkdir -p $(POWER_FAULTS)/release
+	@grep -v '^off,' $(POWER_OUT)/figures.csv > $(POWER_FAULTS)/release/figures.csv
+	@! cmp -s $(POWER_OUT)/figures.csv $(POWER_FAULTS)/release/figures.csv \
+	  || { echo "power-release-fault: no off state to drop"; exit 1; }
+	@if python3 scripts/power_figures.py releases --before $(POWER_RELEASE) --after $(POWER_FAULTS)/release/figures.csv \
+	  --before-label 1.2 --after-label 2.0 --out $(POWER_FAULTS)/release/releases.csv > $(POWER_FAULTS)/release/log.txt 2>&1; then \
+	  echo "power-release-fault: the comparison passed on a bad input"; exit 1; \
+	fi
+	@grep -m1 'states differ' $(POWER_FAULTS)/release/log.txt \
+	  || { tail -5 $(POWER_FAULTS)/release/log.txt; echo "power-release-fault: failed for another reason"; exit 1; }
+	@echo "power-release-fault: failed as it must"

@@ -17,12 +17,13 @@ IR_LIMIT_PCT      = 3.0
 FAULTS            = $(BUILD)/own/faults
 SIGNOFF_STEPS     = signoff-scan signoff-reset signoff-layout signoff-floorplan signoff-power signoff-ir signoff-views \
                     handoff-sdc-check pin-table-check exceptions netsim-bist netsim-power signoff-ports netsim-ports \
-                    signoff-codes footprint-check power-figures lockstep signoff-erratum
+                    signoff-codes footprint-check power-figures power-release lockstep \
+                    signoff-erratum
 FAULT_STEPS       = fault-scan-chain fault-scan-isolation fault-reset fault-layout fault-floorplan fault-power fault-ir \
                     fault-views fault-views-cover fault-views-related fault-views-arc handoff-sdc-fault pin-table-fault \
                     exceptions-fault fault-irmap netsim-faults fault-ports fault-ports-wake \
                     fault-ports-hold fault-netsim-ports fault-codes fault-footprint fault-footprint-abstract \
-                    power-figures-faults fault-lockstep fault-erratum
+                    power-figures-faults power-release-fault fault-lockstep fault-erratum
 
 # Declare only the steps of this file
 # A step that names no rule, because its include is missing, must then fail with no rule to make it. Declared phony

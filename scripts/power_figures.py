@@ -241,7 +241,7 @@ RELEASE_FIGURES = ["total_mw", "cells_mw", "macros_mw", "registers_mw", "logic_m
 def read_figures(path):
     """Return the rows of a figures table by state."""
     with Path(path).open() as handle:
-        rows = list(csv.DictReader(handle))
+        rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
     if not rows or any(column not in rows[0] for column in ["state"] + RELEASE_FIGURES):
         raise FigureError(f"{path}: not a table of power figures")
     return {row["state"]: row for row in rows}
