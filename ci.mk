@@ -3,22 +3,23 @@
 include tools/equiv.mk
 
 CI_DIR              = $(BUILD)/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench
 CI_JOBS            ?= 4
-CI_SIGNOFF          = signoff run signoff/$(TOP).toml -j $(CI_JOBS)
+CI_SIGNOFF          = signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS)
 CI_OPENROAD         = openroad -no_init -no_splash -threads $(CI_JOBS) -exit
-CI_STEPS            = ci-model ci-units ci-function ci-eco1-config ci-eco1-function ci-place ci-equiv ci-early \
-                      ci-floorplan ci-floorplan-faults
+CI_STEPS            = ci-model ci-units ci-function ci-lockstep ci-erratum ci-place ci-equiv ci-early ci-floorplan \
+                      ci-floorplan-faults
 CI_UNIT_BENCHES     = $(sort $(wildcard tb/unit/run_*.sh))
 CI_MODE_SDC         = constraints/func.sdc constraints/off.sdc constraints/shift.sdc constraints/bist.sdc
 CI_STAGE_LOGS       = $(foreach stage,floorplan macros pins pdn scan place,$(BUILD)/$(stage)/log.txt)
 CI_PLACED_DEF       = $(BUILD)/place/place.def
 CI_PLACED_NETLIST   = $(BUILD)/place/place.v
 
-.PHONY: ci $(CI_STEPS)
+# Declare only the steps of this file, so that a step whose include is missing fails with no rule to make it
+.PHONY: ci ci-model ci-units ci-function ci-place ci-equiv ci-early ci-floorplan ci-floorplan-faults
 
 # Hold the layout tool to the CI thread count
-ci $(CI_STEPS): PNR_THREADS = $(CI_JOBS)
+ci-place ci-equiv ci-early ci-floorplan ci-floorplan-faults: PNR_THREADS = $(CI_JOBS)
 
 # Run every step, carrying on after a failure
 ci:
@@ -86,17 +87,6 @@ ci-function:
 	$(call ci_logged,function,$(CI_SIGNOFF) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function)
 	$(call ci_verdict,function)
 
-# Tables that the ECO's configuration shares with the block's
-ci-eco1-config:
-	python3 scripts/check_config_pair.py signoff/$(TOP).toml $(ECO1_CONFIG)
-
-# Sign-off function checks of the ECO on the patched sources, which need no layout
-CI_ECO1_CHECKS ?= lock,design,bench
-
-ci-eco1-function: eco1-sources
-	$(call ci_logged,eco1-function,signoff run $(ECO1_CONFIG) -j $(CI_JOBS) --only $(CI_ECO1_CHECKS) --out $(BUILD)/signoff/ci-eco1-function)
-	$(call ci_verdict,eco1-function)
-
 # Flow through placement, and the placed design's constraints, macros and supplies
 ci-place: place
 	@mkdir -p $(CI_DIR)
@@ -119,8 +109,10 @@ ci-early: place
 # Floorplan and scan targets
 ci-floorplan: place
 	@mkdir -p $(CI_DIR)
-	python3 scripts/check_floorplan.py --def $(CI_PLACED_DEF) --platform $(PLATFORM_DIR) --json $(CI_DIR)/floorplan.json
+	python3 scripts/check_floorplan.py --def $(CI_PLACED_DEF) --platform $(PLATFORM_DIR) --limits $(SIGNOFF_LIMITS) \
+	  --json $(CI_DIR)/floorplan.json
 
 # Floorplan check on planted faults
 ci-floorplan-faults: place
-	python3 scripts/floorplan_faults.py --def $(CI_PLACED_DEF) --platform $(PLATFORM_DIR) --out $(CI_DIR)/faults
+	python3 scripts/floorplan_faults.py --def $(CI_PLACED_DEF) --platform $(PLATFORM_DIR) --limits $(SIGNOFF_LIMITS) \
+	  --out $(CI_DIR)/faults

@@ -15,18 +15,27 @@ LAYOUT_MODES     ?= func off shift bist
 IR_SCALE          = 1.25
 IR_LIMIT_PCT      = 3.0
 FAULTS            = $(BUILD)/own/faults
-SIGNOFF_STEPS     = signoff-scan signoff-reset signoff-layout signoff-power signoff-ir signoff-views \
+SIGNOFF_STEPS     = signoff-scan signoff-reset signoff-layout signoff-floorplan signoff-power signoff-ir signoff-views \
                     handoff-sdc-check pin-table-check exceptions netsim-bist netsim-power signoff-ports netsim-ports \
-                    signoff-codes footprint-check power-figures
-FAULT_STEPS       = fault-scan-chain fault-scan-isolation fault-reset fault-layout fault-power fault-ir fault-views \
-                    fault-views-cover fault-views-related fault-views-arc handoff-sdc-fault pin-table-fault \
+                    signoff-codes footprint-check power-figures power-release lockstep \
+                    signoff-erratum
+FAULT_STEPS       = fault-scan-chain fault-scan-isolation fault-reset fault-layout fault-floorplan fault-power fault-ir \
+                    fault-views fault-views-cover fault-views-related fault-views-arc handoff-sdc-fault pin-table-fault \
                     exceptions-fault fault-irmap netsim-faults fault-ports fault-ports-wake \
-                    fault-ports-hold fault-netsim-ports fault-codes fault-footprint power-figures-faults
+                    fault-ports-hold fault-netsim-ports fault-codes fault-footprint fault-footprint-abstract \
+                    power-figures-faults power-release-fault fault-lockstep fault-erratum
 
-.PHONY: signoff-scripts signoff-scripts-faults signoff-layout-session $(SIGNOFF_STEPS) $(FAULT_STEPS)
+# Declare only the steps of this file
+# A step that names no rule, because its include is missing, must then fail with no rule to make it. Declared phony
+# or given a variable here, it would pass with nothing to be done.
+.PHONY: signoff-scripts signoff-scripts-faults signoff-layout-session signoff-scan signoff-reset signoff-layout \
+        signoff-floorplan signoff-power signoff-ir signoff-views fault-scan-chain fault-scan-isolation fault-reset \
+        fault-layout fault-floorplan fault-power fault-ir fault-views fault-views-cover fault-views-related \
+        fault-views-arc
 
 # Hold the layout tool to four threads
-$(SIGNOFF_STEPS) $(FAULT_STEPS) signoff-layout-session: PNR_THREADS = 4
+signoff-layout signoff-layout-session signoff-ir signoff-views fault-layout fault-ir fault-views fault-views-cover \
+fault-views-related fault-views-arc: PNR_THREADS = 4
 
 # Run each step of a list, carrying on after a failure: $(1) name, $(2) steps
 define signoff_steps
@@ -68,9 +77,8 @@ signoff-scan:
 	@grep -q '^SCAN PASS$$' $(SIGNOFF_OUT)/scan/sim.log
 
 # Known controls after reset, on the RTL
-RESET_DEFINES ?=
 signoff-reset:
-	$(call signoff_logged,$(SIGNOFF_OUT)/reset/sim.log,$(call sim_rtl,$(SIGNOFF_FILELIST),$(RESET_DEFINES) $(wildcard sim/macros/*.v sim/cells/*.v) scripts/signoff_reset_tb.sv,signoff_reset_tb),^(reset:|RESET |ERROR))
+	$(call signoff_logged,$(SIGNOFF_OUT)/reset/sim.log,$(call sim_rtl,$(SIGNOFF_FILELIST),$(wildcard sim/macros/*.v sim/cells/*.v) scripts/signoff_reset_tb.sv,signoff_reset_tb),^(reset:|RESET |ERROR))
 	@grep -q '^RESET PASS$$' $(SIGNOFF_OUT)/reset/sim.log
 
 # Utilization, outline, SLVT share and clock-tree slew of the final layout, one mode and corner at a time
@@ -86,6 +94,12 @@ signoff-layout-session:
 	$(call signoff_logged,$(SIGNOFF_OUT)/layout/$(MODE)-$(CORNER).log,DEF=$(SIGNOFF_DEF) MODE=$(MODE) CORNER=$(CORNER) \
 	  REPORT=$(SIGNOFF_OUT)/layout/$(MODE)-$(CORNER).txt $(PNR_RUN) scripts/signoff_layout.tcl,^(signoff_layout:|\[ERROR|Error))
 
+# Floorplan and scan targets of the final layout, its fillers left out of the utilization
+signoff-floorplan:
+	@mkdir -p $(SIGNOFF_OUT)/floorplan
+	@python3 scripts/check_floorplan.py --def $(SIGNOFF_DEF) --platform $(PLATFORM_DIR) --limits $(SIGNOFF_LIMITS) \
+	  --stage final --json $(SIGNOFF_OUT)/floorplan/rules.json
+
 # Engine forced to X while isolated, on the final netlist
 signoff-power:
 	@python3 scripts/signoff_power.py --netlist $(SIGNOFF_NETLIST) --def $(SIGNOFF_DEF) --out $(SIGNOFF_OUT)/power
@@ -96,7 +110,7 @@ signoff-power:
 signoff-ir:
 	$(call signoff_logged,$(SIGNOFF_OUT)/ir/log.txt,THREADS=$(PNR_THREADS) STAGE_DIR=$(SIGNOFF_OUT)/ir STAGE_IN=$(SIGNOFF_DB) BUMPS=$(SIGNOFF_BUMPS) IR_SCALE=$(IR_SCALE) $(PNR_RUN) scripts/signoff_ir.tcl,^(ir:|\[ERROR|Error))
 	@python3 scripts/signoff_ir.py --dir $(SIGNOFF_OUT)/ir --def $(SIGNOFF_DEF) --bumps $(SIGNOFF_BUMPS) \
-	  --scale $(IR_SCALE) --limit-pct $(IR_LIMIT_PCT)
+	  --scale $(IR_SCALE) --limit-pct $(IR_LIMIT_PCT) --limits $(SIGNOFF_LIMITS)
 
 # Abstract and timing models read as a top reads them, against the final netlist, DEF and routed block
 # Each model, timed alone under its mode's hand-off constraints, must give every port a slack within
@@ -108,7 +122,7 @@ signoff-views:
 	@python3 scripts/check_views.py --netlist $(SIGNOFF_NETLIST) --def $(SIGNOFF_DEF) --lef $(SIGNOFF_LEF) \
 	  $(addprefix --lib ,$(SIGNOFF_LIBS)) --tech $(TECH_LEF) --platform $(PLATFORM_DIR) --db $(SIGNOFF_DB) \
 	  --spef $(SIGNOFF_SPEF) --sdc '$(VIEWS_SDC)' --timer '$(PNR_RUN)' --tolerance $(VIEWS_TOLERANCE) \
-	  --out $(SIGNOFF_OUT)/views
+	  --limits $(SIGNOFF_LIMITS) --out $(SIGNOFF_OUT)/views
 
 # Require a step to fail on a bad input with a given message: $(1) fault, $(2) step and its variables, $(3) message
 define signoff_must_fail
@@ -143,6 +157,11 @@ fault-reset:
 fault-layout:
 	@python3 tests/faults/slvt_def.py $(SIGNOFF_DEF) $(FAULTS)/layout/$(TOP).def
 	$(call signoff_must_fail,layout,signoff-layout SIGNOFF_DEF=$(FAULTS)/layout/$(TOP).def LAYOUT_MODES=func,SLVT share)
+
+# Faults planted in copies of the final DEF, each of which its rule must catch
+fault-floorplan:
+	@python3 scripts/floorplan_faults.py --def $(SIGNOFF_DEF) --platform $(PLATFORM_DIR) --limits $(SIGNOFF_LIMITS) \
+	  --stage final --out $(FAULTS)/floorplan
 
 # tok_tvalid clamp replaced by a buffer
 fault-power:
@@ -182,22 +201,19 @@ fault-views-arc:
 	@python3 scripts/views_faults.py shift_arcs --pin 'ring_out_data[0]' --shift 30 $(FAULT_VIEW_LIB) $(FAULTS)/views-arc/$(notdir $(FAULT_VIEW_LIB))
 	$(call signoff_must_fail,views-arc,signoff-views SIGNOFF_LIBS=$(FAULTS)/views-arc/$(notdir $(FAULT_VIEW_LIB)),ring_out_data\[0\] setup slack .* in the model)
 
-# Whole sign-off of release 1.1 and of its ECO eco1: every stage to GDS and the views of both, the sign-off command
-# on each configuration, then the own scripts of each
-# The two sign-off runs go one after the other, because one run peaks at about 36 GB. Each run is a step of its own,
-# so that make -n lists the commands without starting them.
+# Whole sign-off: every stage to GDS and the views, the sign-off command, then the own scripts
+# The sign-off run is a step of its own, so that make -n lists the commands without starting it.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-match-engine
+.PHONY: signoff signoff-run
 signoff:
 	@python3 scripts/check_python.py requirements.txt
 	@$(MAKE) --no-print-directory gds clocks views
-	@$(MAKE) --no-print-directory eco1-synth $(ECO1_LAYOUT_GOALS)
-	+$(call signoff_steps,signoff,signoff-match-engine signoff-match-engine-eco1 signoff-scripts signoff-scripts-eco1)
+	+$(call signoff_steps,signoff,signoff-run signoff-scripts)
 
-signoff-match-engine:
-	signoff run signoff/match_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Small picture of the final layout for the README
 # The viewer leaves cells out of a small picture, so a full-size one is drawn and scaled down (needs Pillow).
@@ -277,11 +293,12 @@ fault-codes:
 	@sed 's#^$(SIGNOFF_RTL)/back/code_builder.sv$$#$(FAULTS)/codes/code_builder.sv#' $(SIGNOFF_FILELIST) > $(FAULTS)/codes/files.f
 	$(call signoff_must_fail,codes,signoff-codes SIGNOFF_FILELIST=$(FAULTS)/codes/files.f,code lengths of the red alphabet)
 
-# Footprint against release 1.0: die, rows, macros, pins, rail wiring, bumps and the abstract
-FOOTPRINT_REFERENCE = runs/footprint_release_1_0.txt
+# Footprint against release 1.2, whose die, pins, bumps, upper rails and abstract a top has placed
+FOOTPRINT_REFERENCE = runs/footprint_release_1_2.txt
 FOOTPRINT_ALLOW     = runs/footprint_allowances.toml
+FOOTPRINT_ORIGIN   ?=
 
-.PHONY: footprint-check fault-footprint
+.PHONY: footprint-check footprint-reference fault-footprint fault-footprint-abstract
 
 footprint-check:
 	@python3 scripts/check_footprint.py summary --def $(SIGNOFF_DEF) --bumps $(SIGNOFF_BUMPS) --lef $(SIGNOFF_LEF) \
@@ -289,12 +306,27 @@ footprint-check:
 	@python3 scripts/check_footprint.py compare $(SIGNOFF_OUT)/footprint/summary.txt $(FOOTPRINT_REFERENCE) \
 	  --allow $(FOOTPRINT_ALLOW) --out $(SIGNOFF_OUT)/footprint/differences.txt
 
+# Write the reference from a released layout, named in FOOTPRINT_ORIGIN, as in
+#   make footprint-reference SIGNOFF_DEF=... SIGNOFF_BUMPS=... SIGNOFF_LEF=... FOOTPRINT_ORIGIN='the release 1.2 layout'
+footprint-reference:
+	@test -n "$(FOOTPRINT_ORIGIN)" || { echo "footprint-reference: name the layout in FOOTPRINT_ORIGIN"; exit 1; }
+	@python3 scripts/check_footprint.py summary --def $(SIGNOFF_DEF) --bumps $(SIGNOFF_BUMPS) --lef $(SIGNOFF_LEF) \
+	  --origin "$(FOOTPRINT_ORIGIN)" --out $(FOOTPRINT_REFERENCE)
+
 # tok_tvalid moved 0.144 um along the south edge in a copy of the final DEF, whose unit is 1 nm
 fault-footprint:
 	@mkdir -p $(FAULTS)/footprint
 	@awk '/^    - tok_tvalid /{pin=1} pin && /\+ (PLACED|FIXED) \(/{$$4 += 144; pin=0} {print}' $(SIGNOFF_DEF) > $(FAULTS)/footprint/$(TOP).def
 	@! cmp -s $(SIGNOFF_DEF) $(FAULTS)/footprint/$(TOP).def || { echo "fault-footprint: no tok_tvalid pin to move"; exit 1; }
 	$(call signoff_must_fail,footprint,footprint-check SIGNOFF_DEF=$(FAULTS)/footprint/$(TOP).def,changed: pin tok_tvalid)
+
+# One space added to the SIZE line of a copy of the abstract, which changes no shape
+fault-footprint-abstract:
+	@mkdir -p $(FAULTS)/footprint-abstract
+	@sed '0,/^  SIZE / s/^\(  SIZE .*\);$$/\1 ;/' $(SIGNOFF_LEF) > $(FAULTS)/footprint-abstract/$(TOP).lef
+	@! cmp -s $(SIGNOFF_LEF) $(FAULTS)/footprint-abstract/$(TOP).lef || { echo "fault-footprint-abstract: no SIZE line"; exit 1; }
+	$(call signoff_must_fail,footprint-abstract,footprint-check SIGNOFF_LEF=$(FAULTS)/footprint-abstract/$(TOP).lef,\
+	  DIFF changed: lef sha256)
 
 # Power-up through power_control from a random engine state, one run for each seed, on the RTL
 # Only a start state with the reset count at eight or more and the window flop at 0 needs engine_waking to open the

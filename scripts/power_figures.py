@@ -241,7 +241,7 @@ RELEASE_FIGURES = ["total_mw", "cells_mw", "macros_mw", "registers_mw", "logic_m
 def read_figures(path):
     """Return the rows of a figures table by state."""
     with Path(path).open() as handle:
-        rows = list(csv.DictReader(handle))
+        rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
     if not rows or any(column not in rows[0] for column in ["state"] + RELEASE_FIGURES):
         raise FigureError(f"{path}: not a table of power figures")
     return {row["state"]: row for row in rows}
@@ -291,7 +291,7 @@ def main():
     activity.add_argument("--scope", required=True)
     activity.add_argument("--out", required=True)
     activity.add_argument("--clock", default="eng_clk")
-    activity.add_argument("--period-ns", type=float, default=0.909)
+    activity.add_argument("--period-ns", type=float, default=0.833)
     activity.add_argument("--cycles", type=int, default=0, help="length of the window; 0 for the whole run")
     table = commands.add_parser("table", help="figures of each state beside those of release 1.0")
     table.add_argument("--dir", required=True)

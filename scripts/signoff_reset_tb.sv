@@ -73,7 +73,11 @@ module signoff_reset_tb;
   );
 
   // Clocks at their functional periods
-  always #0.4545 eng_clk = ~eng_clk;
+  // 833 ps does not halve on the 1 ps grid, so eng_clk is low for 1 ps less than it is high.
+  always begin
+    #0.416 eng_clk = 1'b1;
+    #0.417 eng_clk = 1'b0;
+  end
   always #0.625 fab_clk = ~fab_clk;
 
   // Count the samples in which a signal is unknown
@@ -154,11 +158,9 @@ module signoff_reset_tb;
     check("u_aon.isolation_n", dut.u_aon.isolation_n);
     check("u_aon.engine_on", dut.u_aon.engine_on);
     check("u_aon.engine_masked", dut.u_aon.engine_masked);
-`ifdef CONFIG_REGISTER
     check("u_aon.u_ahb_regs.cache_off", dut.u_aon.u_ahb_regs.cache_off);
     check("u_aon.start_cache_off", dut.u_aon.start_cache_off);
     check("u_core.cfg_cache_off", dut.u_core.cfg_cache_off);
-`endif
   endtask
 
   // Sample at the falling edge of each clock once the resets have been held long enough
@@ -181,9 +183,6 @@ module signoff_reset_tb;
   initial begin
     samples = 0;
     engine_came_up = 0;
-`ifdef CONFIG_REGISTER
-    $display("reset: CONFIG, its start copy and the engine's capture flop checked, no START issued");
-`endif
 
     // Hold both resets
     // 24 fab_clk cycles are 30 ns, past 16 eng_clk cycles too.
