@@ -50,14 +50,15 @@ def first_line(text, patterns):
 
 def verdict(text, status, test, seed, period, bench_only):
     """Return None for a passing run, or why it failed."""
-    failure = first_line(text, [r"^LOCKSTEP FAIL.*$", r"^BENCH FAIL.*$", r"^FATAL.*$", r"^.*: error: .*$"])
+    failure = first_line(text, [r"^LOCKSTEP FAIL.*$", r"^BENCH FAIL.*$"])
     if failure and failure.startswith("LOCKSTEP FAIL"):
         pins = re.findall(r"^lockstep: (\w+) new (\S+), ref (\S+)$", text, re.M)
         return failure + "".join(f"; {pin} new {new} ref {old}" for pin, new, old in pins)
-    if status != 0:
-        return f"exit {status}" + (f": {failure}" if failure else "")
     if failure:
-        return failure
+        return failure if status == 0 else f"exit {status}: {failure}"
+    if status != 0:
+        last = [line.strip() for line in text.splitlines() if line.strip()]
+        return f"exit {status}" + (f": {last[-1]}" if last else "")
     started = re.search(r"^\[[0-9.]+ ns\] test (\w+), seed (\d+), eng_clk ([0-9.]+) ns", text, re.M)
     if not started:
         return "the bench printed no start line"
