@@ -114,7 +114,7 @@ IR_STAGE    ?= place
 IR_DIR       = $(BUILD)/ir/$(IR_STAGE)
 ir: $(IR_DIR)/report.txt
 $(IR_DIR)/inputs.sha256: $(BUILD)/$(IR_STAGE)/$(IR_STAGE).odb FORCE
-	$(call stamp,$(BUILD)/$(IR_STAGE)/$(IR_STAGE).odb $(BUILD)/pdn/bumps.txt flow/ir.tcl flow/load.tcl $(CONSTRAINTS))
+	$(call stamp,$(BUILD)/$(IR_STAGE)/$(IR_STAGE).odb $(BUILD)/pdn/bumps.txt flow/ir.tcl flow/load.tcl $(CONSTRAINTS) $(SIGNOFF_LIMITS) scripts/macro_power.tcl)
 $(IR_DIR)/report.txt: $(IR_DIR)/inputs.sha256
 	@echo "ir: running on $(IR_STAGE)"
 	@STAGE_DIR=$(@D) STAGE_IN=$(BUILD)/$(IR_STAGE)/$(IR_STAGE).odb BUMPS=$(BUILD)/pdn/bumps.txt IR_SCALE=1.25 \

@@ -64,9 +64,10 @@ set_power_activity -pins $ring_pins -activity 1.0 -clock fab_clk
 puts "ir: [llength $ring_pins] ring pins toggle every fab_clk cycle"
 
 # Give the macros their specified power
-# Each macro is taken as accessed in every cycle, at 3.5 mW for a 256x128 or 64x256 SRAM and 2.0 mW for a register
-# file, in place of what its Liberty view gives.
-set macro_power {fakeram_256x128 3.5e-3 fakeram7_64x256 3.5e-3 fakeregfile_128x64 2.0e-3}
+# Each macro is taken as accessed in every cycle at the power that the limits give, in place of what its Liberty
+# view gives.
+source scripts/macro_power.tcl
+set macro_power [read_macro_power $::env(SIGNOFF_LIMITS)]
 set macro_total 0.0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
