@@ -461,12 +461,16 @@ timing, with the macro-gate enables reported as a group, is recorded in run
        ``STREAM_ERROR`` never sets (about one case in four at 1.1 GHz, one
        in three at 1.2 GHz). Releases 1.0 to 1.2 have this erratum.
      - minor
-     - The engine flips the toggle only on an image's first bad beat, which
-       changes no cycle. :doc:`specification` (Stream errors) gives the
-       erratum and what software of releases 1.0 to 1.2 can rely on.
+     - The engine flips the toggle only on the first of consecutive bad
+       beats, which changes no cycle. The plan's form, a flip on an image's
+       first bad beat only, was not taken, because a bad beat after a
+       ``CLEAR`` during the image would then leave ``STREAM_ERROR`` at 0.
+       :doc:`specification` (Stream errors) gives the erratum and what
+       software of releases 1.0 to 1.2 can rely on.
      - ``make signoff-erratum``, a directed test of two bad beats in
-       consecutive cycles, and ``make fault-erratum``, in which that test
-       must fail on release 1.2's RTL (run ``erratum-1``)
+       consecutive cycles and of a bad beat after a ``CLEAR``, and
+       ``make fault-erratum``, in which the pair must fail on release 1.2's
+       RTL (run ``erratum-2``)
    * - F7
      - Register duplication for fanout is one of the plan's tools. A copy
        of a synchronizer stage, a toggle's edge detector or a reset

@@ -165,7 +165,8 @@ bit   name                meaning
                           out of place)
 ====  ==================  ================================================================
 
-In release 2.0 only the first bad beat of an image sets ``STREAM_ERROR``.
+In release 2.0 a run of bad beats in consecutive cycles sets ``STREAM_ERROR``
+once.
 Releases 1.0 to 1.2 can miss a pair of bad beats in consecutive cycles, so
 on them a ``STREAM_ERROR`` of 0 does not prove that the image was framed
 correctly. The erratum is described in :doc:`specification`, Stream errors.
@@ -220,9 +221,7 @@ a counter read within two ``fab_clk`` cycles of        may return a partly reset
 a read of ``STATUS`` in the cycle an event arrives     the read returns the value before the event
 two bad beats in consecutive cycles                    ``STREAM_ERROR`` is set. Releases 1.0 to 1.2 miss the pair
                                                        when no ``fab_clk`` edge falls between the two.
-``CLEAR`` during an image after its first bad beat     ``STREAM_ERROR`` stays 0 for the rest of the image, whatever
-                                                       its later beats. Releases 1.0 to 1.2 set it again at the
-                                                       next bad beat that they see.
+``CLEAR`` during an image after a bad beat             the next bad beat of the image sets ``STREAM_ERROR`` again
 window, chain or histogram port wanted by two units    fixed priority inside the engine; the token stream is
 in one cycle                                           the same whatever the order
 =====================================================  ===========================================================

@@ -475,11 +475,14 @@ change of level sets ``STREAM_ERROR``. A bad beat changes nothing else: the
 engine keeps counting beats by its configuration, so the tokens, the beats
 taken and every cycle are the same as with correct flags.
 
-*Release 2.0*: only the first bad beat of an image flips the toggle, so
-``STREAM_ERROR`` is set at most once for each image. After a ``CLEAR``
-during an image that has already had a bad beat, later bad beats of that
-image leave ``STREAM_ERROR`` at 0. The next image's ``START`` arms the
-report again.
+*Release 2.0*: only the first of consecutive bad beats flips the toggle.
+A run of bad beats in consecutive cycles is one event, and two flips are at
+least two ``eng_clk`` cycles apart, which is longer than a ``fab_clk``
+period, so the synchronizer sees every flip. A bad beat after a ``CLEAR``
+sets ``STREAM_ERROR`` again, as in earlier releases. The design plan's form,
+which flips the toggle only on an image's first bad beat, was not taken,
+because it would leave ``STREAM_ERROR`` at 0 after a ``CLEAR`` during an
+image.
 
 Erratum of releases 1.0 to 1.2
     In releases 1.0 to 1.2 every bad beat flips the toggle. Two bad beats in
