@@ -20,8 +20,9 @@ sim_netlist_saif = $(call sim_netlist,$(1),$(2)) --activity $(3) --activity-scop
 sim_netlist_saif_from = $(call sim_netlist_saif,$(1),$(2),$(3),$(4)) --activity-from $(5)
 
 # Netlist testbench from X with the layout's delays and timing checks: $(1) file list, $(2) tops, $(3) scope of
-# the netlist, $(4) SDF, $(5) violation report. Checks only report, so a violation never makes an X.
-sim_netlist_timed = $(SIM_RUN) -f $(1) $(addprefix --top ,$(2)) -sdf max:$(3)=$(4) -sdf_port_wires \
+# the netlist, $(4) SDF, $(5) violation report, $(6) min or max delays of the SDF (max if left out). Checks only
+# report, so a violation never makes an X.
+sim_netlist_timed = $(SIM_RUN) -f $(1) $(addprefix --top ,$(2)) -sdf $(or $(6),max):$(3)=$(4) -sdf_port_wires \
   -tchk_report $(5) --threads $(SIM_THREADS) --seed $(SIM_SEED)
 
 # Fail unless the log shows every cell, path, wire and check of the SDF applied: $(1) log
