@@ -139,3 +139,41 @@ netsim-fault-timing: $(NETSIM_SDF_slow)
 	$(call netsim_must_fail,timing,netsim-power NETSIM_SDF_slow=$(NETSIM_FAULTS)/timing/$(TOP)_slow.sdf,\
 	  timing check violations away from any asynchronous event)
 
+# Macro accesses of the BIST run on the RTL and on the netlist at one corner, and where they first differ
+# NETSIM_TRACE_RTL names the folder of the RTL's rtl/files.f, to compare a netlist of another release with its own
+# RTL. NETSIM_TRACE_MODEL can put scripts/netsim_regfile_trial.v in place of the register file model in both runs.
+NETSIM_TRACE_CORNER   ?= slow
+NETSIM_TRACE_RTL      ?= .
+NETSIM_TRACE_MODEL    ?= sim/macros/fakeregfile_128x64.v
+NETSIM_TRACE_PLUSARGS ?=
+NETSIM_TRACE           = $(NETSIM_OUT)/$(NETSIM_TRACE_CORNER)/trace
+NETSIM_TRACE_SDF       = $(NETSIM_SDF_$(NETSIM_TRACE_CORNER))
+NETSIM_TRACE_DELAYS    = $(NETSIM_DELAYS_$(NETSIM_TRACE_CORNER))
+NETSIM_TRACE_BENCH     = +test=bist +period_ns=$(NETSIM_ENG_NS) +release_timing=off $(NETSIM_TRACE_PLUSARGS)
+
+.PHONY: netsim-trace
+netsim-trace: netsim-setup-$(NETSIM_TRACE_CORNER)
+	@mkdir -p $(NETSIM_TRACE)/rtl $(NETSIM_TRACE)/netlist
+	@python3 scripts/netsim_trace.py module --scope rtl --out $(NETSIM_TRACE)/rtl/netsim_trace.sv
+	@python3 scripts/netsim_trace.py module --scope netlist --out $(NETSIM_TRACE)/netlist/netsim_trace.sv
+
+# List the RTL from the project root, and swap the register file model in the netlist's list
+	@sed 's#^#$(NETSIM_TRACE_RTL)/#' $(NETSIM_TRACE_RTL)/rtl/files.f > $(NETSIM_TRACE)/rtl/files.f
+	@sed 's#^.*/sim/macros/fakeregfile_128x64\.v$$#$(abspath $(NETSIM_TRACE_MODEL))#' \
+	  $(NETSIM_OUT)/$(NETSIM_TRACE_CORNER)/setup/files.f > $(NETSIM_TRACE)/netlist/files.f
+	@echo $(abspath $(NETSIM_TRACE)/netlist/netsim_trace.sv) >> $(NETSIM_TRACE)/netlist/files.f
+
+# Run both, keeping runs that end in a bench failure, since the trace up to it still counts
+	@echo "netsim-trace: RTL running"
+	@$(call sim_rtl,$(NETSIM_TRACE)/rtl/files.f,$(filter-out %/fakeregfile_128x64.v,$(wildcard sim/macros/*.v)) \
+	  $(NETSIM_TRACE_MODEL) $(wildcard sim/cells/*.v) +incdir+$(BENCH_DIR) $(BENCH_DIR)/match_engine_tb.sv \
+	  $(NETSIM_TRACE)/rtl/netsim_trace.sv,match_engine_tb) --top netsim_trace $(NETSIM_TRACE_BENCH) \
+	  +trace_file=$(NETSIM_TRACE)/rtl/trace.txt > $(NETSIM_TRACE)/rtl/sim.log 2>&1 \
+	  || { tail -5 $(NETSIM_TRACE)/rtl/sim.log; exit 1; }
+	@grep -E '^(BENCH |\[.*\] second timing: [0-9]|.*: reads after)' $(NETSIM_TRACE)/rtl/sim.log
+	@echo "netsim-trace: netlist running at the $(NETSIM_TRACE_CORNER) corner"
+	@$(call sim_netlist_timed,$(NETSIM_TRACE)/netlist/files.f,$(NETSIM_TOPS) netsim_trace,$(NETSIM_SCOPE),$(NETSIM_TRACE_SDF),$(NETSIM_TRACE)/netlist/violations.tsv,$(NETSIM_TRACE_DELAYS)) \
+	  $(NETSIM_TRACE_BENCH) +trace_file=$(NETSIM_TRACE)/netlist/trace.txt > $(NETSIM_TRACE)/netlist/sim.log 2>&1 \
+	  || { tail -5 $(NETSIM_TRACE)/netlist/sim.log; exit 1; }
+	@grep -E '^(BENCH |\[.*\] second timing: [0-9]|.*: reads after)' $(NETSIM_TRACE)/netlist/sim.log
+	@python3 scripts/netsim_trace.py compare --rtl $(NETSIM_TRACE)/rtl/trace.txt --netlist $(NETSIM_TRACE)/netlist/trace.txt
