@@ -111,6 +111,22 @@ module core #(
   logic         bist_rf_wen;
   logic [63:0]  bist_rf_wdata;
 
+  logic         window_clk_on;
+  logic         link_clk_on;
+  logic         rowbuf0_clk_on;
+  logic         rowbuf1_clk_on;
+  logic         head_rclk_on;
+  logic         head_wclk_on;
+  logic         hist0_rclk_on;
+  logic         hist0_wclk_on;
+  logic         hist1_rclk_on;
+  logic         hist1_wclk_on;
+  logic         hist2_rclk_on;
+  logic         hist2_wclk_on;
+  logic         cost_clk_on;
+  logic         scratch_clk_on;
+  logic         tile_clk_on;
+
   logic         window0_ce;
   logic         window0_we;
   logic [7:0]   window0_addr;
@@ -279,6 +295,7 @@ module core #(
   sram_256x128 u_window0 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .clk_on     (window_clk_on),
     .ce         (window0_ce),
     .we         (window0_we),
     .addr       (window0_addr),
@@ -294,6 +311,7 @@ module core #(
   sram_256x128 u_window1 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .clk_on     (window_clk_on),
     .ce         (window1_ce),
     .we         (window1_we),
     .addr       (window1_addr),
@@ -309,6 +327,7 @@ module core #(
   sram_256x128 u_window2 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .clk_on     (window_clk_on),
     .ce         (window2_ce),
     .we         (window2_we),
     .addr       (window2_addr),
@@ -324,6 +343,7 @@ module core #(
   sram_256x128 u_window3 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .clk_on     (window_clk_on),
     .ce         (window3_ce),
     .we         (window3_we),
     .addr       (window3_addr),
@@ -340,6 +360,7 @@ module core #(
   sram_256x128 u_link0 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .clk_on     (link_clk_on),
     .ce         (link0_ce),
     .we         (link0_we),
     .addr       (link0_addr),
@@ -355,6 +376,7 @@ module core #(
   sram_256x128 u_link1 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .clk_on     (link_clk_on),
     .ce         (link1_ce),
     .we         (link1_we),
     .addr       (link1_addr),
@@ -371,6 +393,7 @@ module core #(
   sram_256x128 u_rowbuf0 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .clk_on     (rowbuf0_clk_on),
     .ce         (rowbuf0_ce),
     .we         (rowbuf0_we),
     .addr       (rowbuf0_addr),
@@ -386,6 +409,7 @@ module core #(
   sram_256x128 u_rowbuf1 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .clk_on     (rowbuf1_clk_on),
     .ce         (rowbuf1_ce),
     .we         (rowbuf1_we),
     .addr       (rowbuf1_addr),
@@ -402,6 +426,8 @@ module core #(
   regfile_128x64 u_head0 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .rclk_on    (head_rclk_on),
+    .wclk_on    (head_wclk_on),
     .ren        (head0_ren),
     .raddr      (head0_raddr),
     .rdata      (head0_rdata),
@@ -420,6 +446,8 @@ module core #(
   regfile_128x64 u_head1 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .rclk_on    (head_rclk_on),
+    .wclk_on    (head_wclk_on),
     .ren        (head1_ren),
     .raddr      (head1_raddr),
     .rdata      (head1_rdata),
@@ -439,6 +467,8 @@ module core #(
   regfile_128x64 u_hist0 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .rclk_on    (hist0_rclk_on),
+    .wclk_on    (hist0_wclk_on),
     .ren        (hist0_ren),
     .raddr      (hist0_raddr),
     .rdata      (hist0_rdata),
@@ -457,6 +487,8 @@ module core #(
   regfile_128x64 u_hist1 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .rclk_on    (hist1_rclk_on),
+    .wclk_on    (hist1_wclk_on),
     .ren        (hist1_ren),
     .raddr      (hist1_raddr),
     .rdata      (hist1_rdata),
@@ -475,6 +507,8 @@ module core #(
   regfile_128x64 u_hist2 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .rclk_on    (hist2_rclk_on),
+    .wclk_on    (hist2_wclk_on),
     .ren        (hist2_ren),
     .raddr      (hist2_raddr),
     .rdata      (hist2_rdata),
@@ -491,6 +525,7 @@ module core #(
   );
 
   // Share the tile-cost macro with the code builder
+  assign tile_clk_on = cost_clk_on || scratch_clk_on;
   assign tile_ce    = scratch_active ? scratch_ce    : cost_ce;
   assign tile_we    = scratch_active ? scratch_we    : cost_we;
   assign tile_addr  = scratch_active ? scratch_addr  : cost_addr;
@@ -499,6 +534,7 @@ module core #(
   sram_64x256 u_cost (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .clk_on     (tile_clk_on),
     .ce         (tile_ce),
     .we         (tile_we),
     .addr       (tile_addr),
@@ -521,6 +557,9 @@ module core #(
     .scan_en         (scan_en),
     .reset_window    (reset_window),
     .clock_request   (front_clock_request),
+    .rowbuf0_clk_on  (rowbuf0_clk_on),
+    .rowbuf1_clk_on  (rowbuf1_clk_on),
+    .cost_clk_on     (cost_clk_on),
     .cfg_width       (cfg_width),
     .cfg_height      (cfg_height),
     .image_start     (image_start),
@@ -565,6 +604,10 @@ module core #(
     .scan_en           (scan_en),
     .reset_window      (reset_window),
     .clock_request     (search_clock_request),
+    .window_clk_on     (window_clk_on),
+    .link_clk_on       (link_clk_on),
+    .head_rclk_on      (head_rclk_on),
+    .head_wclk_on      (head_wclk_on),
     .cfg_width         (cfg_width),
     .image_start       (image_start),
     .res_valid         (res_valid),
@@ -639,6 +682,13 @@ module core #(
     .scan_en         (scan_en),
     .reset_window    (reset_window),
     .clock_request   (back_clock_request),
+    .hist0_rclk_on   (hist0_rclk_on),
+    .hist0_wclk_on   (hist0_wclk_on),
+    .hist1_rclk_on   (hist1_rclk_on),
+    .hist1_wclk_on   (hist1_wclk_on),
+    .hist2_rclk_on   (hist2_rclk_on),
+    .hist2_wclk_on   (hist2_wclk_on),
+    .scratch_clk_on  (scratch_clk_on),
     .cfg_width       (cfg_width),
     .cfg_cache_off   (cfg_cache_off),
     .image_start     (image_start),

@@ -29,6 +29,13 @@ module back_end (
   output logic         port_idle,
   output logic         busy,
   output logic         clock_request,
+  output logic         hist0_rclk_on,
+  output logic         hist0_wclk_on,
+  output logic         hist1_rclk_on,
+  output logic         hist1_wclk_on,
+  output logic         hist2_rclk_on,
+  output logic         hist2_wclk_on,
+  output logic         scratch_clk_on,
   output logic         hist0_ren,
   output logic [6:0]   hist0_raddr,
   input  logic [63:0]  hist0_rdata,
@@ -100,6 +107,7 @@ module back_end (
   logic [6:0]  build1_raddr;
   logic        build2_ren;
   logic [6:0]  build2_raddr;
+  logic [2:0]  build_rclk_on;
 
   token_emitter u_token_emitter (
     .clk                    (clk),
@@ -232,6 +240,7 @@ module back_end (
     .blue_used      (blue_used),
     .alpha_used     (alpha_used),
     .distance_used  (distance_used),
+    .hist_rclk_on   (build_rclk_on),
     .hist0_ren      (build0_ren),
     .hist0_raddr    (build0_raddr),
     .hist0_rdata    (hist0_rdata),
@@ -241,6 +250,7 @@ module back_end (
     .hist2_ren      (build2_ren),
     .hist2_raddr    (build2_raddr),
     .hist2_rdata    (hist2_rdata),
+    .scratch_clk_on (scratch_clk_on),
     .scratch_ce     (scratch_ce),
     .scratch_we     (scratch_we),
     .scratch_addr   (scratch_addr),
@@ -260,5 +270,15 @@ module back_end (
   assign hist1_raddr = build_started ? build1_raddr : count1_raddr;
   assign hist2_ren = count2_ren || build2_ren;
   assign hist2_raddr = build_started ? build2_raddr : count2_raddr;
+
+  // Open the macro gates from registers
+  // The counting reads and every write leave registers of the histogram
+  // banks, and the code builder's reads come with its lanes' read flags.
+  assign hist0_rclk_on = count0_ren || build_rclk_on[0];
+  assign hist1_rclk_on = count1_ren || build_rclk_on[1];
+  assign hist2_rclk_on = count2_ren || build_rclk_on[2];
+  assign hist0_wclk_on = hist0_wen;
+  assign hist1_wclk_on = hist1_wen;
+  assign hist2_wclk_on = hist2_wen;
 
 endmodule

@@ -15,6 +15,7 @@ module code_builder (
   input  logic [8:0]   blue_used,
   input  logic [8:0]   alpha_used,
   input  logic [5:0]   distance_used,
+  output logic [2:0]   hist_rclk_on,
   output logic         hist0_ren,
   output logic [6:0]   hist0_raddr,
   input  logic [63:0]  hist0_rdata,
@@ -24,6 +25,7 @@ module code_builder (
   output logic         hist2_ren,
   output logic [6:0]   hist2_raddr,
   input  logic [63:0]  hist2_rdata,
+  output logic         scratch_clk_on,
   output logic         scratch_ce,
   output logic         scratch_we,
   output logic [5:0]   scratch_addr,
@@ -319,6 +321,9 @@ module code_builder (
     hist2_raddr = (read_valid[0] && read_macro[0] == 2'd2) ? read_word[0] : read_word[1];
   end
 
+  // Open the read gates from the lanes' read flags
+  assign hist_rclk_on = {read_valid[0] || read_valid[1], read_valid[1], read_valid[0]};
+
   // Map each code-length token to its payload
   // Route 0 holds blue (payloads 0 to 21), green (22 to 47) and distance
   // (48 to 51). Route 1 holds red (0 to 21) and alpha (22 to 43).
@@ -420,6 +425,9 @@ module code_builder (
       scratch_wdata = {160'd0, write_valid[0] ? write_data[0] : write_data[1]};
     end
   end
+
+  // Open the scratch gate for the token reads and the lanes' writes
+  assign scratch_clk_on = state == EMIT || write_valid[0] || write_valid[1];
 
   // Check that the routes never write together
   always_ff @(posedge clk) begin

@@ -32,6 +32,9 @@ module front_end #(
   output logic         match_pass,
   output logic         busy,
   output logic         clock_request,
+  output logic         rowbuf0_clk_on,
+  output logic         rowbuf1_clk_on,
+  output logic         cost_clk_on,
 
   output logic         rowbuf0_ce,
   output logic         rowbuf0_we,
@@ -86,6 +89,8 @@ module front_end #(
   logic                     predictor_clk;
   logic                     analysis_clk;
 
+  logic                     pixel_waiting;
+  logic [1:0]               rowbuf_use;
   logic                     issue;
   logic [31:0]              issue_green;
   logic [10:0]              issue_x;
@@ -161,6 +166,8 @@ module front_end #(
     .select_start          (select_start),
     .image_active          (image_active),
     .analysis_pass         (analysis_pass),
+    .pixel_waiting         (pixel_waiting),
+    .rowbuf_use            (rowbuf_use),
     .issue                 (issue),
     .issue_green           (issue_green),
     .issue_x               (issue_x),
@@ -301,6 +308,7 @@ module front_end #(
     .readback_tile       (readback_tile),
     .readback_done       (readback_done),
     .costs               (costs),
+    .cost_clk_on         (cost_clk_on),
     .cost_ce             (cost_ce),
     .cost_we             (cost_we),
     .cost_addr           (cost_addr),
@@ -378,6 +386,10 @@ module front_end #(
   );
 
   assign busy = image_active || residual_pending;
+
+  // Every row buffer access comes with an issued pixel, which needs a beat in the slots
+  assign rowbuf0_clk_on = pixel_waiting && rowbuf_use[0];
+  assign rowbuf1_clk_on = pixel_waiting && rowbuf_use[1];
 
   // Ask for the engine clock while an image, a residual, a pixel or a beat is in flight
   assign clock_request = busy || pipeline_busy || pix_tready || stream_error;

@@ -27,6 +27,8 @@ module pixel_input (
   output logic         image_active,
   output logic         analysis_pass,
 
+  output logic         pixel_waiting,
+  output logic [1:0]   rowbuf_use,
   output logic         issue,
   output logic [31:0]  issue_green,
   output logic [10:0]  issue_x,
@@ -278,6 +280,28 @@ module pixel_input (
   assign pixel_ready   = slot_count != 2'd0 && (phase == ANALYSIS || phase == MATCH);
   assign pixel_allowed = phase != MATCH || residual_credit;
   assign issue         = pixel_ready && pixel_allowed;
+  assign pixel_waiting = slot_count != 2'd0;
+
+  // Decide a cycle early which row buffers the next pixel can use
+  // A pixel at lane 2 or 3, at column 0 or at the end of its row touches a
+  // word. The line buffer of the stripe's parity takes the writes and every
+  // read but those of row 0, which read the other buffer. A new stripe starts
+  // at row 0, so the parity only counts where the row is not 0.
+  logic       word_after;
+  logic       row_zero_after;
+  logic [1:0] use_after;
+
+  assign word_after     = column_last || (column[1] != column[0]) || column == width_less_two;
+  assign row_zero_after = column_last ? row_last : row == 5'd0;
+  assign use_after      = word_after ? {!stripe[0] || row_zero_after, stripe[0] || row_zero_after} : 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || image_start) begin
+      rowbuf_use <= 2'b11;
+    end else if (issue) begin
+      rowbuf_use <= use_after;
+    end
+  end
 
   assign issue_green           = slot_data[read_slot][lane*32 +: 32];
   assign issue_x               = column;

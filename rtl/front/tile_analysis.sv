@@ -30,6 +30,7 @@ module tile_analysis #(
   output logic                              readback_done,
   output logic [13*FIELDS-1:0]              costs,
 
+  output logic                              cost_clk_on,
   output logic                              cost_ce,
   output logic                              cost_we,
   output logic [5:0]                        cost_addr,
@@ -321,5 +322,9 @@ module tile_analysis #(
   assign cost_we    = state == WRITE0 || state == WRITE1;
   assign cost_addr  = {tile, state == READ1 || state == WRITE1};
   assign cost_wdata = state == WRITE1 ? word1 : word0;
+
+  // Open the macro gate from two state bits
+  // They are 1 in the four macro states and in CLEAR, which lasts one cycle.
+  assign cost_clk_on = state[0] || state[1];
 
 endmodule

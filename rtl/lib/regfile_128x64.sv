@@ -2,6 +2,8 @@
 module regfile_128x64 (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        rclk_on,
+  input  logic        wclk_on,
   input  logic        ren,
   input  logic [6:0]  raddr,
   output logic [63:0] rdata,
@@ -19,25 +21,31 @@ module regfile_128x64 (
 
   logic macro_ren;
   logic macro_wen;
+  logic read_enable;
+  logic write_enable;
   logic read_clk;
   logic write_clk;
 
-  // Clock each port only in cycles that use it
+  // Clock each port in every cycle that can use it
   // A write-only cycle (head clear, last histogram update) still needs the
-  // write clock, so each port has its own gate.
-  assign macro_ren = bist_sel ? bist_ren : ren;
-  assign macro_wen = bist_sel ? bist_wen : wen;
+  // write clock, so each port has its own gate. As in the SRAM wrappers, the
+  // gates take registered supersets of the port enables and the exact enables
+  // go to the macro's pins.
+  assign macro_ren    = bist_sel ? bist_ren : ren;
+  assign macro_wen    = bist_sel ? bist_wen : wen;
+  assign read_enable  = rclk_on || bist_sel;
+  assign write_enable = wclk_on || bist_sel;
 
   clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (macro_ren),
+    .enable      (read_enable),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
   clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (macro_wen),
+    .enable      (write_enable),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
@@ -53,5 +61,15 @@ module regfile_128x64 (
     .wdata_in  (bist_sel ? bist_wdata : wdata),
     .wmask_in  (bist_sel ? {64{1'b1}} : wmask)
   );
+
+`ifndef SYNTHESIS
+  // Check that each gate is open for every access of its port
+  always_ff @(posedge clk) begin
+    if (macro_ren)
+      assert (read_enable) else $error("%m: read enable with the read gate closed");
+    if (macro_wen)
+      assert (write_enable) else $error("%m: write enable with the write gate closed");
+  end
+`endif
 
 endmodule

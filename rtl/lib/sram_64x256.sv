@@ -2,6 +2,7 @@
 module sram_64x256 (
   input  logic         clk,
   input  logic         scan_en,
+  input  logic         clk_on,
   input  logic         ce,
   input  logic         we,
   input  logic [5:0]   addr,
@@ -15,14 +16,20 @@ module sram_64x256 (
 );
 
   logic macro_ce;
+  logic gate_enable;
   logic macro_clk;
 
-  // Clock the macro only in cycles that access it
-  assign macro_ce = bist_sel ? bist_ce : ce;
+  // Clock the macro in every cycle that can access it
+  // The gate's enable setup is about twice the macro's, so the gate takes
+  // clk_on, which comes from registers and is 1 in every cycle with ce, and
+  // the exact enable goes to the macro's own pin. In BIST, bist_sel is the
+  // registered issue flag that every BIST access comes with.
+  assign macro_ce    = bist_sel ? bist_ce : ce;
+  assign gate_enable = clk_on || bist_sel;
 
   clock_gate u_macro_gate (
     .clk         (clk),
-    .enable      (macro_ce),
+    .enable      (gate_enable),
     .test_enable (scan_en),
     .gated_clk   (macro_clk)
   );
@@ -35,5 +42,13 @@ module sram_64x256 (
     .wd_in   (bist_sel ? bist_wdata : wdata),
     .rd_out  (rdata)
   );
+
+`ifndef SYNTHESIS
+  // Check that the gate is open for every access
+  always_ff @(posedge clk) begin
+    if (macro_ce)
+      assert (gate_enable) else $error("%m: chip enable with the macro gate closed");
+  end
+`endif
 
 endmodule

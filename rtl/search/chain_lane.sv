@@ -16,6 +16,7 @@ module chain_lane
   output logic         idle,
   output logic [12:0]  walk_pos,
 
+  output logic         reading,
   output logic         request,
   output logic         request_macro,
   output logic [7:0]   request_word,
@@ -122,6 +123,7 @@ module chain_lane
   assign go_on        = start || (check_valid ? valid : chain_open);
 
   assign request       = source_valid && go_on && !finish && (source_index <= 3'd5) && room;
+  assign reading       = retry_valid || data_valid;
   assign request_macro = source[3];
   assign request_word  = source[11:4];
 

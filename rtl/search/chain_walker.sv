@@ -38,12 +38,14 @@ module chain_walker
   output logic [7:0]   link1_addr,
   output logic [127:0] link1_wdata,
   input  logic [127:0] link1_rdata,
+  output logic         link_clk_on,
 
   output logic         cand_valid,
   output logic [2:0]   cand_kind,
   output logic [12:0]  cand_pos,
   output logic [11:0]  cand_source,
   output logic [1:0]   cand_flags,
+  output logic         cand_held,
   input  logic         cand_pop,
 
   output logic [7:0]   walk_done,
@@ -102,6 +104,7 @@ module chain_walker
   end
 
   // Lanes
+  logic [LANES-1:0] reading;
   logic [LANES-1:0] request;
   logic [LANES-1:0] request_macro;
   logic [7:0]       request_word [LANES];
@@ -129,6 +132,7 @@ module chain_walker
       .start_big     (start_big),
       .idle          (idle[i]),
       .walk_pos      (walk_pos[i]),
+      .reading       (reading[i]),
       .request       (request[i]),
       .request_macro (request_macro[i]),
       .request_word  (request_word[i]),
@@ -212,6 +216,21 @@ module chain_walker
   assign link1_wdata = stage_links;
 
   assign reads = {use1 != '0, use0 != '0};
+
+  // Open the link gates from registers
+  // A lane asks for a link only on a start or while it has a read due. A start
+  // comes from the first entry of an insertion (first_valid) or from the table,
+  // which holds a position to walk only after an insertion or while it held one
+  // the cycle before, since the walk target and the front only move forward.
+  // A reset takes the walk target and the front back to 0 a cycle before the
+  // table's count, so the gates also stay open in reset.
+  logic table_pending;
+
+  always_ff @(posedge clk) begin
+    table_pending <= first_valid || from_table || !rst_n;
+  end
+
+  assign link_clk_on = link_write || first_valid || table_pending || reading != '0;
 
   // Queue the candidates of each lane
   logic [29:0]      queue_push [LANES];
@@ -313,6 +332,7 @@ module chain_walker
   assign cand_pos    = held_data[26:14];
   assign cand_source = held_data[13:2];
   assign cand_flags  = held_data[1:0];
+  assign cand_held   = held_valid;
 
   for (genvar i = 0; i < LANES; i++) begin : g_pop
     assign pop[i] = head_dead[i] || (take && choose == 2'(i));

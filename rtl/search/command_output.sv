@@ -22,6 +22,7 @@ module command_output
   input  logic [12:0]  front,
   input  logic [12:0]  written,
   output logic         fetch_valid,
+  output logic         fetch_asking,
   output logic [10:0]  fetch_word,
   input  logic         fetch_taken,
   input  logic         fetch_landed,
@@ -120,8 +121,9 @@ module command_output
     ask_word    <= next_word;
   end
 
-  assign fetch_valid = asking && !in_flight && !fetch_landed;
-  assign fetch_word  = ask_word;
+  assign fetch_valid  = asking && !in_flight && !fetch_landed;
+  assign fetch_word   = ask_word;
+  assign fetch_asking = asking;
 
   logic        pixel_ok;
   logic [31:0] pixel;

@@ -29,6 +29,11 @@ module search (
   output logic         busy,
   output logic         clock_request,
 
+  output logic         window_clk_on,
+  output logic         link_clk_on,
+  output logic         head_rclk_on,
+  output logic         head_wclk_on,
+
   output logic         window0_ce,
   output logic         window0_we,
   output logic [7:0]   window0_addr,
@@ -269,12 +274,17 @@ module search (
     .active           (hash_active)
   );
 
+  // Every head read comes with an insertion and every head write also with a clear
+  assign head_rclk_on = insert;
+  assign head_wclk_on = insert || clearing;
+
   // Chain walk
   logic         cand_valid;
   logic [2:0]   cand_kind;
   logic [12:0]  cand_pos;
   logic [11:0]  cand_source;
   logic [1:0]   cand_flags;
+  logic         cand_held;
   logic         cand_pop;
   logic [1:0]   link_reads;
   logic [7:0]   walk_done;
@@ -313,11 +323,13 @@ module search (
     .link1_addr       (link1_addr),
     .link1_wdata      (link1_wdata),
     .link1_rdata      (link1_rdata),
+    .link_clk_on      (link_clk_on),
     .cand_valid       (cand_valid),
     .cand_kind        (cand_kind),
     .cand_pos         (cand_pos),
     .cand_source      (cand_source),
     .cand_flags       (cand_flags),
+    .cand_held        (cand_held),
     .cand_pop         (cand_pop),
     .walk_done        (walk_done),
     .walk_count       (walk_count),
@@ -334,6 +346,7 @@ module search (
   logic         ext_read;
   logic         ext_taken;
   logic         fetch_valid;
+  logic         fetch_asking;
   logic [10:0]  fetch_word;
   logic         fetch_taken;
   logic         fetch_landed;
@@ -386,12 +399,14 @@ module search (
     .window3_addr  (window3_addr),
     .window3_wdata (window3_wdata),
     .window3_rdata (window3_rdata),
+    .bank_clk_on   (window_clk_on),
     .front         (front),
     .cand_valid    (cand_valid),
     .cand_kind     (cand_kind),
     .cand_pos      (cand_pos),
     .cand_source   (cand_source),
     .cand_flags    (cand_flags),
+    .cand_held     (cand_held),
     .cand_pop      (cand_pop),
     .extending     (extending),
     .ext_valid     (ext_valid),
@@ -400,6 +415,7 @@ module search (
     .ext_read      (ext_read),
     .ext_taken     (ext_taken),
     .fetch_valid   (fetch_valid),
+    .fetch_asking  (fetch_asking),
     .fetch_word    (fetch_word),
     .fetch_taken   (fetch_taken),
     .fetch_landed  (fetch_landed),
@@ -505,6 +521,7 @@ module search (
     .front             (front),
     .written           (written),
     .fetch_valid       (fetch_valid),
+    .fetch_asking      (fetch_asking),
     .fetch_word        (fetch_word),
     .fetch_taken       (fetch_taken),
     .fetch_landed      (fetch_landed),

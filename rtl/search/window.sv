@@ -37,6 +37,7 @@ module window
   output logic [7:0]   window3_addr,
   output logic [127:0] window3_wdata,
   input  logic [127:0] window3_rdata,
+  output logic         bank_clk_on,
 
   input  logic [12:0]  front,
   input  logic         cand_valid,
@@ -44,6 +45,7 @@ module window
   input  logic [12:0]  cand_pos,
   input  logic [11:0]  cand_source,
   input  logic [1:0]   cand_flags,
+  input  logic         cand_held,
   output logic         cand_pop,
 
   input  logic         extending,
@@ -54,6 +56,7 @@ module window
   output logic         ext_taken,
 
   input  logic         fetch_valid,
+  input  logic         fetch_asking,
   input  logic [10:0]  fetch_word,
   output logic         fetch_taken,
   output logic         fetch_landed,
@@ -278,6 +281,11 @@ module window
   assign window1_wdata = word_data;
   assign window2_wdata = word_data;
   assign window3_wdata = word_data;
+
+  // Open the bank gates from registers
+  // Every read or write above needs a held word, a held candidate, a fetch
+  // request, an extension or a stale read to replay, each a register.
+  assign bank_clk_on = word_valid || cand_held || fetch_asking || ext_valid || s1_stale;
 
   assign next_valid = s1_valid;
   assign next_pos   = s1_pos;
