@@ -281,4 +281,16 @@ module back_end (
   assign hist1_wclk_on = hist1_wen;
   assign hist2_wclk_on = hist2_wen;
 
+`ifndef SYNTHESIS
+  // Check that every macro access finds its gate open
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (hist0_rclk_on || !hist0_ren) else $error("back end: histogram 0 read with its gate closed");
+      assert (hist1_rclk_on || !hist1_ren) else $error("back end: histogram 1 read with its gate closed");
+      assert (hist2_rclk_on || !hist2_ren) else $error("back end: histogram 2 read with its gate closed");
+      assert (scratch_clk_on || !scratch_ce) else $error("back end: scratch access with its gate closed");
+    end
+  end
+`endif
+
 endmodule

@@ -391,6 +391,17 @@ module front_end #(
   assign rowbuf0_clk_on = pixel_waiting && rowbuf_use[0];
   assign rowbuf1_clk_on = pixel_waiting && rowbuf_use[1];
 
+`ifndef SYNTHESIS
+  // Check that every macro access finds its gate open
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (rowbuf0_clk_on || !rowbuf0_ce) else $error("front end: row buffer 0 access with its gate closed");
+      assert (rowbuf1_clk_on || !rowbuf1_ce) else $error("front end: row buffer 1 access with its gate closed");
+      assert (cost_clk_on || !cost_ce) else $error("front end: tile-cost access with its gate closed");
+    end
+  end
+`endif
+
   // Ask for the engine clock while an image, a residual, a pixel or a beat is in flight
   assign clock_request = busy || pipeline_busy || pix_tready || stream_error;
 

@@ -62,14 +62,4 @@ module regfile_128x64 (
     .wmask_in  (bist_sel ? {64{1'b1}} : wmask)
   );
 
-`ifndef SYNTHESIS
-  // Check that each gate is open for every access of its port
-  always_ff @(posedge clk) begin
-    if (macro_ren)
-      assert (read_enable) else $error("%m: read enable with the read gate closed");
-    if (macro_wen)
-      assert (write_enable) else $error("%m: write enable with the write gate closed");
-  end
-`endif
-
 endmodule

@@ -43,12 +43,4 @@ module sram_64x256 (
     .rd_out  (rdata)
   );
 
-`ifndef SYNTHESIS
-  // Check that the gate is open for every access
-  always_ff @(posedge clk) begin
-    if (macro_ce)
-      assert (gate_enable) else $error("%m: chip enable with the macro gate closed");
-  end
-`endif
-
 endmodule

@@ -637,4 +637,21 @@ module search (
 
   assign busy = starting || clearing || in_valid || (land_pos != emit_pos) || cmd_valid;
 
+`ifndef SYNTHESIS
+  // Check that every macro access finds its gate open
+  // The wrappers add the BIST's issue flag, which every BIST access comes with.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (window_clk_on || !(window0_ce || window1_ce || window2_ce || window3_ce))
+        else $error("search: window access with the bank gates closed");
+      assert (link_clk_on || !(link0_ce || link1_ce))
+        else $error("search: link access with the link gates closed");
+      assert (head_rclk_on || !(head0_ren || head1_ren))
+        else $error("search: head read with the read gates closed");
+      assert (head_wclk_on || !(head0_wen || head1_wen))
+        else $error("search: head write with the write gates closed");
+    end
+  end
+`endif
+
 endmodule
