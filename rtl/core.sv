@@ -50,6 +50,11 @@ module core #(
   logic [3:0]   reset_count;
   logic         window_open;
   logic         reset_window;
+  logic         unit_request;
+  logic         wake_request;
+  logic         front_port_request;
+  logic         back_port_request;
+  logic         engine_hold;
   logic         engine_enable;
   logic         engine_clk;
   logic         control_clock_request;
@@ -272,8 +277,19 @@ module core #(
   // Gate the engine clock
   // Every sink below takes engine_clk, except the request receivers of
   // engine_control and the stream port registers, which stay on eng_clk.
-  assign engine_enable = control_clock_request || bist_clock_request || front_clock_request
-                         || search_clock_request || back_clock_request || reset_window;
+  // The gate sits at the clock root, so its enable leaves registers.
+  // engine_hold runs the clock in the cycle after every request and in a
+  // cycle in which a stream port register can raise one. The request toggles
+  // and drain rise straight from their synchronizers, so they join it as they
+  // are, and so does the reset window's register.
+  assign unit_request = control_clock_request || bist_clock_request || front_clock_request
+                        || search_clock_request || back_clock_request;
+
+  always_ff @(posedge eng_clk) begin
+    engine_hold <= unit_request || window_open || front_port_request || back_port_request;
+  end
+
+  assign engine_enable = engine_hold || window_open || wake_request;
 
   clock_gate u_engine_gate (
     .clk         (eng_clk),
@@ -281,6 +297,16 @@ module core #(
     .test_enable (scan_en),
     .gated_clk   (engine_clk)
   );
+
+`ifndef SYNTHESIS
+  // Check that the clock runs in every cycle with a request
+  // The reset window is part of the enable, and a random start state before
+  // the first reset could fire the check, so it skips reset.
+  always_ff @(posedge eng_clk) begin
+    if (rst_n && unit_request)
+      assert (engine_enable) else $error("core: engine clock request with the root gate closed");
+  end
+`endif
 
   // Drop the stream handshakes as soon as the reset asserts
   // The groups reset synchronously, so without this gate a beat or token
@@ -557,6 +583,7 @@ module core #(
     .scan_en         (scan_en),
     .reset_window    (reset_window),
     .clock_request   (front_clock_request),
+    .port_request    (front_port_request),
     .rowbuf0_clk_on  (rowbuf0_clk_on),
     .rowbuf1_clk_on  (rowbuf1_clk_on),
     .cost_clk_on     (cost_clk_on),
@@ -682,6 +709,7 @@ module core #(
     .scan_en         (scan_en),
     .reset_window    (reset_window),
     .clock_request   (back_clock_request),
+    .port_request    (back_port_request),
     .hist0_rclk_on   (hist0_rclk_on),
     .hist0_wclk_on   (hist0_wclk_on),
     .hist1_rclk_on   (hist1_rclk_on),
@@ -749,6 +777,7 @@ module core #(
     .scan_en              (scan_en),
     .reset_window         (reset_window),
     .clock_request        (control_clock_request),
+    .wake_request         (wake_request),
     .start_toggle         (start_toggle),
     .bist_toggle          (bist_toggle),
     .snapshot_toggle      (snapshot_toggle),

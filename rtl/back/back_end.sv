@@ -29,6 +29,7 @@ module back_end (
   output logic         port_idle,
   output logic         busy,
   output logic         clock_request,
+  output logic         port_request,
   output logic         hist0_rclk_on,
   output logic         hist0_wclk_on,
   output logic         hist1_rclk_on,
@@ -155,7 +156,8 @@ module back_end (
     .port_idle              (port_idle),
     .busy                   (busy),
     .finishing              (finishing),
-    .clock_request          (clock_request)
+    .clock_request          (clock_request),
+    .port_request           (port_request)
   );
 
   histogram u_histogram (

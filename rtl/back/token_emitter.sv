@@ -45,7 +45,8 @@ module token_emitter (
   output logic        port_idle,
   output logic        busy,
   output logic        finishing,
-  output logic        clock_request
+  output logic        clock_request,
+  output logic        port_request
 );
 
   localparam logic [1:0] ALONE = 2'd0;
@@ -453,7 +454,8 @@ module token_emitter (
     .tok_tlast  (tok_tlast),
     .tok_tready (tok_tready),
     .sent       (sent),
-    .sent_last  (sent_last)
+    .sent_last  (sent_last),
+    .valid_next (port_request)
   );
 
   // Count tokens and report the image end

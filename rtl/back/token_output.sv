@@ -12,7 +12,8 @@ module token_output (
   output logic        tok_tlast,
   input  logic        tok_tready,
   output logic        sent,
-  output logic        sent_last
+  output logic        sent_last,
+  output logic        valid_next
 );
 
   logic        main_valid;
@@ -28,6 +29,9 @@ module token_output (
   assign tok_tlast = main_last;
   assign sent = main_valid && tok_tready;
   assign sent_last = sent && main_last;
+
+  // Valid can only rise at the next edge from the skid register or a new token
+  assign valid_next = skid_valid || in_valid;
 
   // Ready comes from a register only, because tok_tready arrives late
   assign in_ready = !skid_valid && !drain;

@@ -6,6 +6,7 @@ module engine_control (
   input  logic        scan_en,
   input  logic        reset_window,
   output logic        clock_request,
+  output logic        wake_request,
 
   input  logic        start_toggle,
   input  logic        bist_toggle,
@@ -134,6 +135,11 @@ module engine_control (
   assign clock_request = start_change || bist_change || snapshot_change || drain
                          || start_pending || bist_pending || image_start || bist_start || image_busy
                          || bist_busy || bist_done || stream_error || match_pass;
+
+  // Report the requests that can rise while the engine clock is off
+  // Each leaves a synchronizer in the cycle it rises, so no register can
+  // know it a cycle ahead.
+  assign wake_request = start_change || bist_change || snapshot_change || drain;
 
   // Report out of reset
   // Ready stays on the free-running clock, because nothing requests the engine

@@ -16,6 +16,7 @@ module pixel_input (
   input  logic         pix_tlast,
   input  logic         pix_tuser,
   output logic         pix_tready,
+  output logic         ready_next,
   output logic         stream_error,
   output logic         match_pass,
 
@@ -206,6 +207,9 @@ module pixel_input (
   end
 
   assign match_pass = accept_active && accept_match;
+
+  // Ready can only rise at the next edge while beats are accepted
+  assign ready_next = accept_active;
 
   // Subtract green on the way in
   always_comb begin
