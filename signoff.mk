@@ -232,12 +232,13 @@ fault-ports:
 	@! cmp -s $(SIGNOFF_RTL)/back/token_emitter.sv $(FAULTS)/ports/token_emitter.sv || { echo "fault-ports: no token terms to take out"; exit 1; }
 	@sed -e 's#^$(SIGNOFF_RTL)/control/engine_control.sv$$#$(FAULTS)/ports/engine_control.sv#' \
 	  -e 's#^$(SIGNOFF_RTL)/back/token_emitter.sv$$#$(FAULTS)/ports/token_emitter.sv#' $(SIGNOFF_FILELIST) > $(FAULTS)/ports/files.f
-	$(call signoff_must_fail,ports,signoff-ports SIGNOFF_FILELIST=$(FAULTS)/ports/files.f,token [0-9]+ of image [0-9]+ repeated)
+	$(call signoff_must_fail,ports,signoff-ports SIGNOFF_FILELIST=$(FAULTS)/ports/files.f,engine clock request with the root gate closed)
 
 # SNAPSHOT request left out of the root enable, so that an idle engine misses it
 fault-ports-wake:
 	@mkdir -p $(FAULTS)/ports-wake
-	@sed '/assign clock_request/ s/ || snapshot_change//' $(SIGNOFF_RTL)/control/engine_control.sv > $(FAULTS)/ports-wake/engine_control.sv
+	@sed -e '/assign clock_request/ s/ || snapshot_change//' -e '/assign wake_request/ s/ || snapshot_change//' \
+	  $(SIGNOFF_RTL)/control/engine_control.sv > $(FAULTS)/ports-wake/engine_control.sv
 	@! cmp -s $(SIGNOFF_RTL)/control/engine_control.sv $(FAULTS)/ports-wake/engine_control.sv || { echo "fault-ports-wake: no snapshot term to take out"; exit 1; }
 	@sed 's#^$(SIGNOFF_RTL)/control/engine_control.sv$$#$(FAULTS)/ports-wake/engine_control.sv#' $(SIGNOFF_FILELIST) > $(FAULTS)/ports-wake/files.f
 	$(call signoff_must_fail,ports-wake,signoff-ports SIGNOFF_FILELIST=$(FAULTS)/ports-wake/files.f,SNAPSHOT while idle: STATUS)
