@@ -120,8 +120,10 @@ module core #(
   logic         link_clk_on;
   logic         rowbuf0_clk_on;
   logic         rowbuf1_clk_on;
-  logic         head_rclk_on;
-  logic         head_wclk_on;
+  logic         head0_rclk_on;
+  logic         head0_wclk_on;
+  logic         head1_rclk_on;
+  logic         head1_wclk_on;
   logic         hist0_rclk_on;
   logic         hist0_wclk_on;
   logic         hist1_rclk_on;
@@ -452,8 +454,8 @@ module core #(
   regfile_128x64 u_head0 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
-    .rclk_on    (head_rclk_on),
-    .wclk_on    (head_wclk_on),
+    .rclk_on    (head0_rclk_on),
+    .wclk_on    (head0_wclk_on),
     .ren        (head0_ren),
     .raddr      (head0_raddr),
     .rdata      (head0_rdata),
@@ -472,8 +474,8 @@ module core #(
   regfile_128x64 u_head1 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
-    .rclk_on    (head_rclk_on),
-    .wclk_on    (head_wclk_on),
+    .rclk_on    (head1_rclk_on),
+    .wclk_on    (head1_wclk_on),
     .ren        (head1_ren),
     .raddr      (head1_raddr),
     .rdata      (head1_rdata),
@@ -633,8 +635,10 @@ module core #(
     .clock_request     (search_clock_request),
     .window_clk_on     (window_clk_on),
     .link_clk_on       (link_clk_on),
-    .head_rclk_on      (head_rclk_on),
-    .head_wclk_on      (head_wclk_on),
+    .head0_rclk_on     (head0_rclk_on),
+    .head0_wclk_on     (head0_wclk_on),
+    .head1_rclk_on     (head1_rclk_on),
+    .head1_wclk_on     (head1_wclk_on),
     .cfg_width         (cfg_width),
     .image_start       (image_start),
     .res_valid         (res_valid),

@@ -32,6 +32,7 @@ module hash_insert
   output logic [63:0]  head1_wmask,
 
   output logic         insert,
+  output logic [1:0]   insert_heads,
   output logic [12:0]  insert_pos,
   output logic         clearing,
 
@@ -73,6 +74,7 @@ module hash_insert
   logic        pending;
   logic [31:0] pending_pixel;
   logic [13:0] hashes [16];
+  logic [15:0] hash_load;
   logic [12:0] next_insert;
   logic        past_half;
   logic [6:0]  clear_word;
@@ -114,12 +116,13 @@ module hash_insert
     logic        hash_clk;
     logic [13:0] value;
 
-    assign previous = pending && land_pos[3:0] == 4'(k + 1);
-    assign ending   = in_last_stripe && land_pos[3:0] == 4'(k);
+    assign previous     = pending && land_pos[3:0] == 4'(k + 1);
+    assign ending       = in_last_stripe && land_pos[3:0] == 4'(k);
+    assign hash_load[k] = (in_valid && (previous || ending)) || reset_window;
 
     clock_gate u_hash_gate (
       .clk         (clk),
-      .enable      ((in_valid && (previous || ending)) || reset_window),
+      .enable      (hash_load[k]),
       .test_enable (scan_en),
       .gated_clk   (hash_clk)
     );
@@ -140,6 +143,10 @@ module hash_insert
   logic        clearing_after;
   logic        lookahead_after;
   logic        lead_after;
+  logic        insert_after;
+  logic [3:0]  slot_after;
+  logic        macro_after;
+  logic        moving_after;
   logic [9:0]  hash;
   logic [3:0]  tag;
 
@@ -149,12 +156,23 @@ module hash_insert
   assign lookahead_after = landed >= (in_valid ? 13'd7 : 13'd8) + 13'(insert)
                         || ((in_valid ? in_last_stripe : end_valid) && (in_valid || landed != 13'(insert)));
   assign lead_after      = front_lead[12] || front_lead < 13'd8 - 13'(insert) || front_step;
+  assign insert_after    = !clearing_after && lookahead_after && lead_after;
+
+  // Note the head macros that the next insertion can use
+  // Its hash entry is known now, unless the entry loads at this edge, which
+  // then leaves both macros open.
+  assign slot_after   = insert ? next_insert[3:0] + 4'd1 : next_insert[3:0];
+  assign macro_after  = hashes[slot_after][0];
+  assign moving_after = hash_load[slot_after];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || image_start)
-      insert <= 1'b0;
-    else
-      insert <= !clearing_after && lookahead_after && lead_after;
+    if (!rst_n || image_start) begin
+      insert       <= 1'b0;
+      insert_heads <= 2'b00;
+    end else begin
+      insert       <= insert_after;
+      insert_heads <= insert_after ? {macro_after || moving_after, !macro_after || moving_after} : 2'b00;
+    end
   end
 
   assign insert_pos = next_insert;

@@ -31,8 +31,10 @@ module search (
 
   output logic         window_clk_on,
   output logic         link_clk_on,
-  output logic         head_rclk_on,
-  output logic         head_wclk_on,
+  output logic         head0_rclk_on,
+  output logic         head0_wclk_on,
+  output logic         head1_rclk_on,
+  output logic         head1_wclk_on,
 
   output logic         window0_ce,
   output logic         window0_we,
@@ -207,6 +209,7 @@ module search (
 
   // Insertion
   logic         insert;
+  logic [1:0]   insert_heads;
   logic [12:0]  insert_pos;
   logic         first_valid;
   logic [12:0]  first_pos;
@@ -253,6 +256,7 @@ module search (
     .head1_wdata      (head1_wdata),
     .head1_wmask      (head1_wmask),
     .insert           (insert),
+    .insert_heads     (insert_heads),
     .insert_pos       (insert_pos),
     .clearing         (clearing),
     .first_valid      (first_valid),
@@ -275,8 +279,10 @@ module search (
   );
 
   // Every head read comes with an insertion and every head write also with a clear
-  assign head_rclk_on = insert;
-  assign head_wclk_on = insert || clearing;
+  assign head0_rclk_on = insert_heads[0];
+  assign head1_rclk_on = insert_heads[1];
+  assign head0_wclk_on = insert_heads[0] || clearing;
+  assign head1_wclk_on = insert_heads[1] || clearing;
 
   // Chain walk
   logic         cand_valid;
@@ -646,10 +652,10 @@ module search (
         else $error("search: window access with the bank gates closed");
       assert (link_clk_on || !(link0_ce || link1_ce))
         else $error("search: link access with the link gates closed");
-      assert (head_rclk_on || !(head0_ren || head1_ren))
-        else $error("search: head read with the read gates closed");
-      assert (head_wclk_on || !(head0_wen || head1_wen))
-        else $error("search: head write with the write gates closed");
+      assert (head0_rclk_on || !head0_ren) else $error("search: head 0 read with its read gate closed");
+      assert (head1_rclk_on || !head1_ren) else $error("search: head 1 read with its read gate closed");
+      assert (head0_wclk_on || !head0_wen) else $error("search: head 0 write with its write gate closed");
+      assert (head1_wclk_on || !head1_wen) else $error("search: head 1 write with its write gate closed");
     end
   end
 `endif
