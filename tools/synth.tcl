@@ -95,4 +95,5 @@ report_design_area > $outdir/area.txt
 report_checks -path_delay max -group_path_count 20 > $outdir/paths.txt
 report_wns > $outdir/wns.txt
 report_tns > $outdir/tns.txt
+report_estimate -path_count 4 > $outdir/synth_estimate.txt
 puts "synthesis done: $outdir/$top.v"
