@@ -50,6 +50,11 @@ module core #(
   logic [3:0]   reset_count;
   logic         window_open;
   logic         reset_window;
+  logic         unit_request;
+  logic         wake_request;
+  logic         front_port_request;
+  logic         back_port_request;
+  logic         engine_hold;
   logic         engine_enable;
   logic         engine_clk;
   logic         control_clock_request;
@@ -110,6 +115,24 @@ module core #(
   logic         bist_rf_ren;
   logic         bist_rf_wen;
   logic [63:0]  bist_rf_wdata;
+
+  logic         window_clk_on;
+  logic         link_clk_on;
+  logic         rowbuf0_clk_on;
+  logic         rowbuf1_clk_on;
+  logic         head0_rclk_on;
+  logic         head0_wclk_on;
+  logic         head1_rclk_on;
+  logic         head1_wclk_on;
+  logic         hist0_rclk_on;
+  logic         hist0_wclk_on;
+  logic         hist1_rclk_on;
+  logic         hist1_wclk_on;
+  logic         hist2_rclk_on;
+  logic         hist2_wclk_on;
+  logic         cost_clk_on;
+  logic         scratch_clk_on;
+  logic         tile_clk_on;
 
   logic         window0_ce;
   logic         window0_we;
@@ -256,8 +279,19 @@ module core #(
   // Gate the engine clock
   // Every sink below takes engine_clk, except the request receivers of
   // engine_control and the stream port registers, which stay on eng_clk.
-  assign engine_enable = control_clock_request || bist_clock_request || front_clock_request
-                         || search_clock_request || back_clock_request || reset_window;
+  // The gate sits at the clock root, so its enable leaves registers.
+  // engine_hold runs the clock in the cycle after every request and in a
+  // cycle in which a stream port register can raise one. The request toggles
+  // and drain rise straight from their synchronizers, so they join it as they
+  // are, and so does the reset window's register.
+  assign unit_request = control_clock_request || bist_clock_request || front_clock_request
+                        || search_clock_request || back_clock_request;
+
+  always_ff @(posedge eng_clk) begin
+    engine_hold <= unit_request || window_open || front_port_request || back_port_request;
+  end
+
+  assign engine_enable = engine_hold || window_open || wake_request;
 
   clock_gate u_engine_gate (
     .clk         (eng_clk),
@@ -265,6 +299,16 @@ module core #(
     .test_enable (scan_en),
     .gated_clk   (engine_clk)
   );
+
+`ifndef SYNTHESIS
+  // Check that the clock runs in every cycle with a request
+  // The reset window is part of the enable, and a random start state before
+  // the first reset could fire the check, so it skips reset.
+  always_ff @(posedge eng_clk) begin
+    if (rst_n && unit_request)
+      assert (engine_enable) else $error("core: engine clock request with the root gate closed");
+  end
+`endif
 
   // Drop the stream handshakes as soon as the reset asserts
   // The groups reset synchronously, so without this gate a beat or token
@@ -279,6 +323,7 @@ module core #(
   sram_256x128 u_window0 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .clk_on     (window_clk_on),
     .ce         (window0_ce),
     .we         (window0_we),
     .addr       (window0_addr),
@@ -294,6 +339,7 @@ module core #(
   sram_256x128 u_window1 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .clk_on     (window_clk_on),
     .ce         (window1_ce),
     .we         (window1_we),
     .addr       (window1_addr),
@@ -309,6 +355,7 @@ module core #(
   sram_256x128 u_window2 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .clk_on     (window_clk_on),
     .ce         (window2_ce),
     .we         (window2_we),
     .addr       (window2_addr),
@@ -324,6 +371,7 @@ module core #(
   sram_256x128 u_window3 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .clk_on     (window_clk_on),
     .ce         (window3_ce),
     .we         (window3_we),
     .addr       (window3_addr),
@@ -340,6 +388,7 @@ module core #(
   sram_256x128 u_link0 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .clk_on     (link_clk_on),
     .ce         (link0_ce),
     .we         (link0_we),
     .addr       (link0_addr),
@@ -355,6 +404,7 @@ module core #(
   sram_256x128 u_link1 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .clk_on     (link_clk_on),
     .ce         (link1_ce),
     .we         (link1_we),
     .addr       (link1_addr),
@@ -371,6 +421,7 @@ module core #(
   sram_256x128 u_rowbuf0 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .clk_on     (rowbuf0_clk_on),
     .ce         (rowbuf0_ce),
     .we         (rowbuf0_we),
     .addr       (rowbuf0_addr),
@@ -386,6 +437,7 @@ module core #(
   sram_256x128 u_rowbuf1 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .clk_on     (rowbuf1_clk_on),
     .ce         (rowbuf1_ce),
     .we         (rowbuf1_we),
     .addr       (rowbuf1_addr),
@@ -402,6 +454,8 @@ module core #(
   regfile_128x64 u_head0 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .rclk_on    (head0_rclk_on),
+    .wclk_on    (head0_wclk_on),
     .ren        (head0_ren),
     .raddr      (head0_raddr),
     .rdata      (head0_rdata),
@@ -420,6 +474,8 @@ module core #(
   regfile_128x64 u_head1 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .rclk_on    (head1_rclk_on),
+    .wclk_on    (head1_wclk_on),
     .ren        (head1_ren),
     .raddr      (head1_raddr),
     .rdata      (head1_rdata),
@@ -439,6 +495,8 @@ module core #(
   regfile_128x64 u_hist0 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .rclk_on    (hist0_rclk_on),
+    .wclk_on    (hist0_wclk_on),
     .ren        (hist0_ren),
     .raddr      (hist0_raddr),
     .rdata      (hist0_rdata),
@@ -457,6 +515,8 @@ module core #(
   regfile_128x64 u_hist1 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .rclk_on    (hist1_rclk_on),
+    .wclk_on    (hist1_wclk_on),
     .ren        (hist1_ren),
     .raddr      (hist1_raddr),
     .rdata      (hist1_rdata),
@@ -475,6 +535,8 @@ module core #(
   regfile_128x64 u_hist2 (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .rclk_on    (hist2_rclk_on),
+    .wclk_on    (hist2_wclk_on),
     .ren        (hist2_ren),
     .raddr      (hist2_raddr),
     .rdata      (hist2_rdata),
@@ -491,6 +553,7 @@ module core #(
   );
 
   // Share the tile-cost macro with the code builder
+  assign tile_clk_on = cost_clk_on || scratch_clk_on;
   assign tile_ce    = scratch_active ? scratch_ce    : cost_ce;
   assign tile_we    = scratch_active ? scratch_we    : cost_we;
   assign tile_addr  = scratch_active ? scratch_addr  : cost_addr;
@@ -499,6 +562,7 @@ module core #(
   sram_64x256 u_cost (
     .clk        (engine_clk),
     .scan_en    (scan_en),
+    .clk_on     (tile_clk_on),
     .ce         (tile_ce),
     .we         (tile_we),
     .addr       (tile_addr),
@@ -521,6 +585,10 @@ module core #(
     .scan_en         (scan_en),
     .reset_window    (reset_window),
     .clock_request   (front_clock_request),
+    .port_request    (front_port_request),
+    .rowbuf0_clk_on  (rowbuf0_clk_on),
+    .rowbuf1_clk_on  (rowbuf1_clk_on),
+    .cost_clk_on     (cost_clk_on),
     .cfg_width       (cfg_width),
     .cfg_height      (cfg_height),
     .image_start     (image_start),
@@ -565,6 +633,12 @@ module core #(
     .scan_en           (scan_en),
     .reset_window      (reset_window),
     .clock_request     (search_clock_request),
+    .window_clk_on     (window_clk_on),
+    .link_clk_on       (link_clk_on),
+    .head0_rclk_on     (head0_rclk_on),
+    .head0_wclk_on     (head0_wclk_on),
+    .head1_rclk_on     (head1_rclk_on),
+    .head1_wclk_on     (head1_wclk_on),
     .cfg_width         (cfg_width),
     .image_start       (image_start),
     .res_valid         (res_valid),
@@ -639,6 +713,14 @@ module core #(
     .scan_en         (scan_en),
     .reset_window    (reset_window),
     .clock_request   (back_clock_request),
+    .port_request    (back_port_request),
+    .hist0_rclk_on   (hist0_rclk_on),
+    .hist0_wclk_on   (hist0_wclk_on),
+    .hist1_rclk_on   (hist1_rclk_on),
+    .hist1_wclk_on   (hist1_wclk_on),
+    .hist2_rclk_on   (hist2_rclk_on),
+    .hist2_wclk_on   (hist2_wclk_on),
+    .scratch_clk_on  (scratch_clk_on),
     .cfg_width       (cfg_width),
     .cfg_cache_off   (cfg_cache_off),
     .image_start     (image_start),
@@ -699,6 +781,7 @@ module core #(
     .scan_en              (scan_en),
     .reset_window         (reset_window),
     .clock_request        (control_clock_request),
+    .wake_request         (wake_request),
     .start_toggle         (start_toggle),
     .bist_toggle          (bist_toggle),
     .snapshot_toggle      (snapshot_toggle),

@@ -29,6 +29,13 @@ module search (
   output logic         busy,
   output logic         clock_request,
 
+  output logic         window_clk_on,
+  output logic         link_clk_on,
+  output logic         head0_rclk_on,
+  output logic         head0_wclk_on,
+  output logic         head1_rclk_on,
+  output logic         head1_wclk_on,
+
   output logic         window0_ce,
   output logic         window0_we,
   output logic [7:0]   window0_addr,
@@ -202,6 +209,7 @@ module search (
 
   // Insertion
   logic         insert;
+  logic [1:0]   insert_heads;
   logic [12:0]  insert_pos;
   logic         first_valid;
   logic [12:0]  first_pos;
@@ -248,6 +256,7 @@ module search (
     .head1_wdata      (head1_wdata),
     .head1_wmask      (head1_wmask),
     .insert           (insert),
+    .insert_heads     (insert_heads),
     .insert_pos       (insert_pos),
     .clearing         (clearing),
     .first_valid      (first_valid),
@@ -269,12 +278,19 @@ module search (
     .active           (hash_active)
   );
 
+  // Every head read comes with an insertion and every head write also with a clear
+  assign head0_rclk_on = insert_heads[0];
+  assign head1_rclk_on = insert_heads[1];
+  assign head0_wclk_on = insert_heads[0] || clearing;
+  assign head1_wclk_on = insert_heads[1] || clearing;
+
   // Chain walk
   logic         cand_valid;
   logic [2:0]   cand_kind;
   logic [12:0]  cand_pos;
   logic [11:0]  cand_source;
   logic [1:0]   cand_flags;
+  logic         cand_held;
   logic         cand_pop;
   logic [1:0]   link_reads;
   logic [7:0]   walk_done;
@@ -313,11 +329,13 @@ module search (
     .link1_addr       (link1_addr),
     .link1_wdata      (link1_wdata),
     .link1_rdata      (link1_rdata),
+    .link_clk_on      (link_clk_on),
     .cand_valid       (cand_valid),
     .cand_kind        (cand_kind),
     .cand_pos         (cand_pos),
     .cand_source      (cand_source),
     .cand_flags       (cand_flags),
+    .cand_held        (cand_held),
     .cand_pop         (cand_pop),
     .walk_done        (walk_done),
     .walk_count       (walk_count),
@@ -334,6 +352,7 @@ module search (
   logic         ext_read;
   logic         ext_taken;
   logic         fetch_valid;
+  logic         fetch_asking;
   logic [10:0]  fetch_word;
   logic         fetch_taken;
   logic         fetch_landed;
@@ -386,12 +405,14 @@ module search (
     .window3_addr  (window3_addr),
     .window3_wdata (window3_wdata),
     .window3_rdata (window3_rdata),
+    .bank_clk_on   (window_clk_on),
     .front         (front),
     .cand_valid    (cand_valid),
     .cand_kind     (cand_kind),
     .cand_pos      (cand_pos),
     .cand_source   (cand_source),
     .cand_flags    (cand_flags),
+    .cand_held     (cand_held),
     .cand_pop      (cand_pop),
     .extending     (extending),
     .ext_valid     (ext_valid),
@@ -400,6 +421,7 @@ module search (
     .ext_read      (ext_read),
     .ext_taken     (ext_taken),
     .fetch_valid   (fetch_valid),
+    .fetch_asking  (fetch_asking),
     .fetch_word    (fetch_word),
     .fetch_taken   (fetch_taken),
     .fetch_landed  (fetch_landed),
@@ -505,6 +527,7 @@ module search (
     .front             (front),
     .written           (written),
     .fetch_valid       (fetch_valid),
+    .fetch_asking      (fetch_asking),
     .fetch_word        (fetch_word),
     .fetch_taken       (fetch_taken),
     .fetch_landed      (fetch_landed),
@@ -619,5 +642,22 @@ module search (
                 || hash_active || walk_active || window_active || compare_active || output_active;
 
   assign busy = starting || clearing || in_valid || (land_pos != emit_pos) || cmd_valid;
+
+`ifndef SYNTHESIS
+  // Check that every macro access finds its gate open
+  // The wrappers add the BIST's issue flag, which every BIST access comes with.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (window_clk_on || !(window0_ce || window1_ce || window2_ce || window3_ce))
+        else $error("search: window access with the bank gates closed");
+      assert (link_clk_on || !(link0_ce || link1_ce))
+        else $error("search: link access with the link gates closed");
+      assert (head0_rclk_on || !head0_ren) else $error("search: head 0 read with its read gate closed");
+      assert (head1_rclk_on || !head1_ren) else $error("search: head 1 read with its read gate closed");
+      assert (head0_wclk_on || !head0_wen) else $error("search: head 0 write with its write gate closed");
+      assert (head1_wclk_on || !head1_wen) else $error("search: head 1 write with its write gate closed");
+    end
+  end
+`endif
 
 endmodule
