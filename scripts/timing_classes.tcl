@@ -31,15 +31,16 @@ set handle [open $out/$mode.txt w]
 puts $handle "# mode $mode, slow corner, [expr {$::clock_tree_built ? {propagated} : {ideal}}] clocks, database $::env(DB)"
 
 # Write the macro clock-gate enables
-# The single-port macros have one gate each, the register files one for reads and one for writes.
+# Every macro has one gate. Release 1.2's register files have one for each port.
 set gates {}
-foreach macro {window0 window1 window2 window3 link0 link1 rowbuf0 rowbuf1 cost} {
-  lappend gates {*}[get_pins -quiet u_core/u_$macro.u_macro_gate.u_cell/ENA]
+foreach macro {window0 window1 window2 window3 link0 link1 rowbuf0 rowbuf1 cost head0 head1 hist0 hist1 hist2} {
+  set found [get_pins -quiet u_core/u_$macro.u_macro_gate.u_cell/ENA]
+  if {[llength $found] == 0} {
+    set found [get_pins -quiet [list u_core/u_$macro.u_read_gate.u_cell/ENA u_core/u_$macro.u_write_gate.u_cell/ENA]]
+  }
+  if {[llength $found] == 0} { error "timing_classes: no clock gate found for u_$macro" }
+  lappend gates {*}$found
 }
-foreach macro {head0 head1 hist0 hist1 hist2} {
-  lappend gates {*}[get_pins -quiet [list u_core/u_$macro.u_read_gate.u_cell/ENA u_core/u_$macro.u_write_gate.u_cell/ENA]]
-}
-if {[llength $gates] != 19} { error "timing_classes: [llength $gates] macro gate enables found, 19 expected" }
 foreach pin $gates {
   puts $handle "macro_gate [get_full_name $pin] [ps [get_property $pin slack_max]]"
 }

@@ -21,41 +21,32 @@ module regfile_128x64 (
 
   logic macro_ren;
   logic macro_wen;
-  logic read_enable;
-  logic write_enable;
-  logic read_clk;
-  logic write_clk;
+  logic macro_enable;
+  logic macro_clk;
 
-  // Clock each port in every cycle that can use it
-  // A write-only cycle (head clear, last histogram update) still needs the
-  // write clock, so each port has its own gate. As in the SRAM wrappers, the
-  // gates take registered supersets of the port enables and the exact enables
-  // go to the macro's pins.
+  // Clock both ports from one gate
+  // A head insertion reads and writes the same word in one cycle and needs the
+  // old word. The macro model returns it only when both ports see the same
+  // edge, and its view has no check between the two clocks, so the ports
+  // share one gated net. As in the SRAM wrappers, the gate takes registered
+  // supersets of the port enables and the exact enables go to the macro's pins.
   assign macro_ren    = bist_sel ? bist_ren : ren;
   assign macro_wen    = bist_sel ? bist_wen : wen;
-  assign read_enable  = rclk_on || bist_sel;
-  assign write_enable = wclk_on || bist_sel;
+  assign macro_enable = rclk_on || wclk_on || bist_sel;
 
-  clock_gate u_read_gate (
+  clock_gate u_macro_gate (
     .clk         (clk),
-    .enable      (read_enable),
+    .enable      (macro_enable),
     .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (write_enable),
-    .test_enable (scan_en),
-    .gated_clk   (write_clk)
+    .gated_clk   (macro_clk)
   );
 
   fakeregfile_128x64 u_macro (
-    .rclk      (read_clk),
+    .rclk      (macro_clk),
     .ren_in    (macro_ren),
     .raddr_in  (bist_sel ? bist_raddr : raddr),
     .rdata_out (rdata),
-    .wclk      (write_clk),
+    .wclk      (macro_clk),
     .wen_in    (macro_wen),
     .waddr_in  (bist_sel ? bist_waddr : waddr),
     .wdata_in  (bist_sel ? bist_wdata : wdata),
