@@ -30,12 +30,18 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {![regexp {clk$} [[$iterm getMTerm] getName]] || $net eq "NULL"} continue
     set driver ""
+    set strangers 0
     foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} { set driver [$other getInst] }
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      } elseif {[$other getInst] ne $inst} {
+        incr strangers
+      }
     }
-    if {$driver eq "" || ![is_clock_gate $driver] || [llength [$net getITerms]] != 2} {
+    if {$driver eq "" || ![is_clock_gate $driver] || $strangers > 0} {
       error "cts: [$inst getName]/[[$iterm getMTerm] getName] has no clock gate of its own"
     }
+    if {[dict exists $macro_gates $driver]} continue
     $driver swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
