@@ -73,8 +73,12 @@ module token_output (
     end
   end
 
+  // Sample the token into the skid register whenever it is empty
+  // A token is offered only while the skid register is empty, so this takes
+  // the same token as loading on a stall would, and tok_tready drives only the
+  // port register's enable.
   always_ff @(posedge clk) begin
-    if (!main_free && in_valid) begin
+    if (!skid_valid) begin
       skid_data <= in_data;
       skid_last <= in_last;
     end

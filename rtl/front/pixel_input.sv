@@ -74,7 +74,7 @@ module pixel_input (
   logic         beat_last;
   logic         beat_image_last;
 
-  logic [127:0] green_beat;
+  logic [31:0]  issue_pixel;
   logic [127:0] slot_data [0:1];
   logic         setup_clk;
   logic         final_clk;
@@ -211,22 +211,15 @@ module pixel_input (
   // Ready can only rise at the next edge while beats are accepted
   assign ready_next = accept_active;
 
-  // Subtract green on the way in
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      green_beat[i*32 +: 32] = {pix_tdata[i*32+24 +: 8], pix_tdata[i*32+16 +: 8] - pix_tdata[i*32+8 +: 8],
-                                pix_tdata[i*32+8 +: 8], pix_tdata[i*32 +: 8] - pix_tdata[i*32+8 +: 8]};
-    end
-  end
-
   // Hold beats in two slots
   // The free slot samples the bus on every cycle, so pix_tvalid steers only
   // the slot pointers and not the enables of 128 registers. The slots stay on
   // the free-running clock without a gate of their own, as every stream port
-  // register does.
+  // register does. They hold the beat as it came, and green is subtracted
+  // from the one pixel that leaves, to keep the adders off the port path.
   always_ff @(posedge port_clk) begin
     if (slot_count != 2'd2) begin
-      slot_data[write_slot] <= green_beat;
+      slot_data[write_slot] <= pix_tdata;
     end
   end
 
@@ -307,7 +300,9 @@ module pixel_input (
     end
   end
 
-  assign issue_green           = slot_data[read_slot][lane*32 +: 32];
+  assign issue_pixel           = slot_data[read_slot][lane*32 +: 32];
+  assign issue_green           = {issue_pixel[31:24], issue_pixel[23:16] - issue_pixel[15:8], issue_pixel[15:8],
+                                  issue_pixel[7:0] - issue_pixel[15:8]};
   assign issue_x               = column;
   assign issue_stripe          = stripe;
   assign issue_match           = phase == MATCH;
