@@ -27,7 +27,9 @@ def read_classes(path):
             sys.exit(f"timing_classes_table: {path}: can't read '{line}'")
     if not endpoints or ("root gate", "u_engine_gate") not in rows:
         sys.exit(f"timing_classes_table: {path} is incomplete")
-    return rows, endpoints
+    gates = [float(value) for (kind, _), value in rows.items() if kind == "macro gate"]
+    summary = {("macro gates", "worst"): f"{min(gates):.1f}", ("macro gates", "mean"): f"{sum(gates) / len(gates):.1f}"}
+    return {**summary, **rows}, endpoints
 
 
 def main():
