@@ -164,6 +164,24 @@ foreach {state path} $::env(ACTIVITY_FILES) {
     dict set sums $key [list [incr number] [expr {$internal_sum + $internal}] [expr {$switching_sum + $switching}] \
       [expr {$leakage_sum + $leakage}] [expr {$total_sum + $total}]]
   }
+
+  # Sum the leakage by threshold flavour
+  set flavours {R {0 0.0} L {0 0.0} SL {0 0.0}}
+  foreach {inst key} $cells {
+    set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} continue
+    lassign [sta::instance_power $inst $scene] internal switching leakage total
+    lassign [dict get $flavours $flavour] number leakage_sum
+    dict set flavours $flavour [list [incr number] [expr {$leakage_sum + $leakage}]]
+  }
+  set table [open $out_dir/$state.vt.tsv w]
+  puts $table "flavour\tcells\tleakage_w"
+  dict for {flavour values} $flavours {
+    if {[lindex $values 0] == 0} { error "power_figures: $state: no cell of flavour $flavour" }
+    puts $table [join [concat [dict get {R RVT L LVT SL SLVT} $flavour] $values] \t]
+  }
+  close $table
+
   set table [open $out_dir/$state.tsv.new w]
   puts $table "class\trail\tcells\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
   set cell_total 0.0
