@@ -64,7 +64,7 @@ reason = "The widest writable field is IMAGE_HEIGHT, bits 20 to 0. Higher write 
 # The ports have no budget in this mode, and the SDC's bound of one engine period makes them asynchronous here.
 [[crossing]]
 scheme = "other"
-from = ["pix_tdata", "pix_tvalid", "tok_tready"]
+from = ["pix_tdata", "pix_tvalid"]
 modes = ["off"]
 reason = "The engine is held in reset and its clamps hold pix_tready and tok_tvalid at 0, so no beat or token transfers and the captured values are never used."
 
@@ -135,7 +135,7 @@ reason = "Structural only. The test bypass of u_core.u_reset_sync is mapped to O
 [[crossing]]
 scheme = "other"
 from = ["eng_rst_n", "fab_rst_n", "u_aon.u_fab_reset_sync.stage2", "u_aon.u_power_control.engine_held"]
-to = ["u_core.u_search.restart", "u_core.u_back_end.u_token_emitter.tiles_left", "u_core.u_engine_control.cfg_width"]
+to = ["u_core.u_front_end.u_transform.write_index", "u_core.u_engine_control.cfg_width"]
 modes = ["func", "bist"]
 reason = "Structural only. Synthesis merges the test bypass of u_core.u_reset_sync (test_mode ? rst_in_n : stage2) into the next logic of these registers as an OA222 with a consensus term, so the reset input keeps a timing arc to them. With test_mode at 0 the gate follows the synchronizer output alone, and the registers see the reset only as released on eng_clk."
 
