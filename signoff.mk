@@ -19,7 +19,7 @@ SIGNOFF_STEPS     = signoff-scan signoff-reset signoff-layout signoff-floorplan 
                     handoff-sdc-check pin-table-check exceptions netsim-bist netsim-power signoff-ports netsim-ports \
                     signoff-codes footprint-check power-figures power-release lockstep \
                     signoff-erratum
-FAULT_STEPS       = fault-scan-chain fault-scan-isolation fault-reset fault-layout fault-floorplan fault-power fault-ir \
+FAULT_STEPS       = fault-scan-chain fault-scan-config fault-scan-isolation fault-reset fault-layout fault-floorplan fault-power fault-ir \
                     fault-views fault-views-cover fault-views-related fault-views-arc handoff-sdc-fault pin-table-fault \
                     exceptions-fault fault-irmap netsim-faults fault-ports fault-ports-wake \
                     fault-ports-hold fault-netsim-ports fault-codes fault-footprint fault-footprint-abstract \
@@ -71,8 +71,10 @@ define signoff_logged
 endef
 
 # Scan shift through every chain of the final netlist
+SCAN_REQUIRED = u_aon/u_ahb_regs.cache_off u_aon/u_ahb_regs.start_cache_off u_core/u_engine_control.cfg_cache_off
+
 signoff-scan:
-	@python3 scripts/signoff_scan.py --netlist $(SIGNOFF_NETLIST) --out $(SIGNOFF_OUT)/scan
+	@python3 scripts/signoff_scan.py --netlist $(SIGNOFF_NETLIST) --out $(SIGNOFF_OUT)/scan --require $(SCAN_REQUIRED)
 	$(call signoff_logged,$(SIGNOFF_OUT)/scan/sim.log,$(call sim_netlist,$(SIGNOFF_OUT)/scan/files.f,signoff_scan_tb),^(scan:|SCAN |ERROR))
 	@grep -q '^SCAN PASS$$' $(SIGNOFF_OUT)/scan/sim.log
 
@@ -139,6 +141,11 @@ endef
 fault-scan-chain:
 	@python3 tests/faults/netlist_faults.py break_chain $(SIGNOFF_NETLIST) $(FAULTS)/scan-chain/$(TOP).v
 	$(call signoff_must_fail,scan-chain,signoff-scan SIGNOFF_NETLIST=$(FAULTS)/scan-chain/$(TOP).v,reaches nothing)
+
+# CONFIG held in a flop without a scan input, as release 1.2's spare flop was
+fault-scan-config:
+	@python3 tests/faults/netlist_faults.py unscan_config $(SIGNOFF_NETLIST) $(FAULTS)/scan-config/$(TOP).v
+	$(call signoff_must_fail,scan-config,signoff-scan SIGNOFF_NETLIST=$(FAULTS)/scan-config/$(TOP).v,cache_off is on 0 chain positions)
 
 # Scan-out clamps enabled by the isolation register without the test_mode override
 fault-scan-isolation:

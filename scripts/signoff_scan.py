@@ -139,6 +139,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--chains", help="file for the flops of every chain in shift order")
+    parser.add_argument("--require", nargs="*", default=[],
+                        help="registers that must be on a chain, by instance name without the flop suffix")
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -174,6 +176,15 @@ def main():
         if isolation is None or isolation[0] < ENGINE_CHAINS:
             raise NetlistError("the isolation register is on no always-on chain")
         tag(f"isolation register {isolation[2]} is flop {isolation[1] + 1} of chain {isolation[0]}")
+
+        # Find each required register on a chain
+        for register in arguments.require:
+            places = [(index, position, flop.name) for index, chain in enumerate(chains)
+                      for position, flop in enumerate(chain["flops"]) if flop.name.split("$")[0] == register]
+            if len(places) != 1:
+                raise NetlistError(f"{register} is on {len(places)} chain positions, 1 wanted")
+            index, position, name = places[0]
+            tag(f"required register {name} is flop {position + 1} of chain {index}")
     except (NetlistError, OSError) as error:
         tag(f"FAIL: {error}")
         return 1

@@ -148,8 +148,29 @@ def cut_token_hold(text):
             f"pin {', '.join(tied)} of {gate}, the hold term of {found.group(1)}, tied to {tie.group(1).strip()}")
 
 
+def unscan_config(text):
+    """Hold CONFIG in a flop without a scan input and take it out of its chain, as release 1.2's spare flop was."""
+    names = re.findall(r"^ SDFH\w+ \\(u_aon/u_ahb_regs\.cache_off\$\S+) ", text, re.M)
+    if len(names) != 1:
+        raise SystemExit(f"netlist_faults: {len(names)} CONFIG scan flops found")
+    name = names[0]
+    match = statement(text, name)
+    scan_in = re.search(r"\.SI\(([^()]*)\)", match.group(0))
+    output = re.search(r"\.QN\(([^()]*)\)", match.group(0))
+    if not scan_in or not output:
+        raise SystemExit(f"netlist_faults: {name} has no SI or QN")
+    changed = re.sub(r",?\s*\.S[EI]\([^()]*\)", "", match.group(0))
+    changed = re.sub(r"^ SDFH\w+", " DFFHQNx1_ASAP7_75t_R", changed)
+    text = text[:match.start()] + changed + text[match.end():]
+    pattern = rf"\.SI\({re.escape(output.group(1))}\)"
+    if len(re.findall(pattern, text)) != 1:
+        raise SystemExit(f"netlist_faults: {name} does not feed exactly one scan input")
+    text = re.sub(pattern, lambda _: f".SI({scan_in.group(1)})", text)
+    return text, f"{name} made a flop without scan and bypassed in its chain"
+
+
 FAULTS = {"break_chain": break_chain, "cut_token_hold": cut_token_hold, "gate_scan_clamps": gate_scan_clamps,
-          "remove_clamp": remove_clamp}
+          "remove_clamp": remove_clamp, "unscan_config": unscan_config}
 
 
 def main():
