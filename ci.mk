@@ -3,7 +3,7 @@
 include tools/equiv.mk
 
 CI_DIR              = $(BUILD)/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS            ?= 4
 CI_SIGNOFF          = signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS)
 CI_OPENROAD         = openroad -no_init -no_splash -threads $(CI_JOBS) -exit
