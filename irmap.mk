@@ -14,6 +14,7 @@ IR_MAP_DB     ?= $(BUILD)/eco/eco.odb
 IR_MAP_SPEF   ?= $(BUILD)/eco/eco.spef
 IR_MAP_RAILS   = VDD_SW VDD_AO VSS
 IR_MAP_RUN    ?=
+IR_MAP_PERIOD_NS = 0.833
 BENCH_DIR     ?= tb
 IR_MAP_BENCH   = $(BENCH_DIR)/match_engine_tb.sv $(wildcard $(BENCH_DIR)/match_engine_tb_*.svh) $(wildcard sim/macros/*.v)
 IR_MAP_OUTPUTS = $(IR_MAP_DIR)/drops.txt $(IR_MAP_DIR)/drops.csv $(foreach rail,$(IR_MAP_RAILS),$(IR_MAP_DIR)/$(rail).png)
@@ -28,12 +29,12 @@ irmap: $(IR_MAP_OUTPUTS)
 $(IR_MAP_DIR)/report.txt fault-irmap: private PNR_THREADS = 4
 
 # Run the peak workload on the final netlist, counting the toggles of every net
-$(IR_MAP_SAIF): $(IR_MAP_NETLIST) $(IR_MAP_BENCH) scripts/ir_map_bench.py scripts/signoff_netlist.py
+$(IR_MAP_SAIF): $(IR_MAP_NETLIST) $(IR_MAP_BENCH) scripts/ir_map_bench.py scripts/signoff_netlist.py irmap.mk
 	@echo "irmap: peak workload on $<"
 	@$(if $(value sim_netlist_saif),true,echo "irmap: tools/sim.mk defines no sim_netlist_saif"; exit 1)
 	@rm -f $@ $@.new
 	@python3 scripts/ir_map_bench.py --netlist $< --bench $(BENCH_DIR)/match_engine_tb.sv --out $(IR_MAP_DIR)/sim
-	$(call signoff_logged,$(IR_MAP_DIR)/sim/sim.log,$(call sim_netlist_saif,$(IR_MAP_DIR)/sim/files.f,match_engine_tb,$@.new,match_engine_tb.dut) +test=peak +seed=1,^(\[|BENCH|ERROR))
+	$(call signoff_logged,$(IR_MAP_DIR)/sim/sim.log,$(call sim_netlist_saif,$(IR_MAP_DIR)/sim/files.f,match_engine_tb,$@.new,match_engine_tb.dut) +test=peak +seed=1 +period_ns=$(IR_MAP_PERIOD_NS),^(\[|BENCH|ERROR))
 	@grep -q '^BENCH PASS$$' $(IR_MAP_DIR)/sim/sim.log || { echo "irmap: the peak run did not pass"; exit 1; }
 	@mv $@.new $@
 

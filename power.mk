@@ -48,11 +48,11 @@ $(POWER_OUT)/state/files.f: $(POWER_OUT)/netlist.sha256 scripts/power_state_tb.s
 	@python3 scripts/power_figures.py bench --netlist $(POWER_NETLIST) --out $(@D)
 
 # Run a workload of the locked bench, counting the toggles of the whole run as sign-off does
-$(foreach run,$(POWER_WORKLOADS),$(POWER_OUT)/$(run)/run.saif): $(POWER_OUT)/%/run.saif: $(POWER_OUT)/workload/files.f
+$(foreach run,$(POWER_WORKLOADS),$(POWER_OUT)/$(run)/run.saif): $(POWER_OUT)/%/run.saif: $(POWER_OUT)/workload/files.f power.mk
 	@echo "power-figures: $* workload on $(POWER_NETLIST)"
 	@$(if $(value signoff_logged),true,echo "power-figures: signoff.mk defines no signoff_logged"; exit 1)
 	@rm -f $@ $@.new
-	$(call signoff_logged,$(@D)/sim.log,$(call sim_netlist_saif,$<,match_engine_tb,$@.new,match_engine_tb.dut) +test=$* +seed=1,^(\[|BENCH|ERROR))
+	$(call signoff_logged,$(@D)/sim.log,$(call sim_netlist_saif,$<,match_engine_tb,$@.new,match_engine_tb.dut) +test=$* +seed=1 +period_ns=$(POWER_PERIOD_NS),^(\[|BENCH|ERROR))
 	@grep -q '^BENCH PASS$$' $(@D)/sim.log || { echo "power-figures: the $* run did not pass"; exit 1; }
 	@mv $@.new $@
 
