@@ -17,6 +17,7 @@ NETSIM_SDF_DIR    = $(NETSIM_DIR)/sdf
 NETSIM_SDF_slow  ?= $(NETSIM_SDF_DIR)/$(TOP)_slow.sdf
 NETSIM_SDF_fast  ?= $(NETSIM_SDF_DIR)/$(TOP)_fast.sdf
 NETSIM_PERIODS   ?= 833 1250
+NETSIM_RELEASE_TIMING ?= on
 NETSIM_ENG_NS     = $(shell awk 'BEGIN { print $(word 1,$(NETSIM_PERIODS)) / 1000 }')
 NETSIM_TOPS       = match_engine_tb netsim_monitor
 NETSIM_SCOPE      = match_engine_tb.dut.routed
@@ -52,15 +53,15 @@ $(NETSIM_SDF_DIR)/inputs.sha256: FORCE
 # Run the bench on the netlist with one corner's delays, then judge it: $(1) corner, $(2) run, $(3) plusargs,
 # $(4) verdict options. The status file stands in for pipefail, which the make shell lacks.
 # The corner template below expands this text once more, so its shell dollars are doubled twice.
-# The bench's comparison of cycles with release 1.0 is left out here. A head register file of the routed netlist
-# returns the word written on the same edge when its write clock comes first, which changes an image's cycles
-# (runs/netsim-3.rst).
+# The bench compares each image's cycles with release 1.0. Release 1.2's netlist failed that comparison, because a
+# head register file returned the word written on the same edge when its write gate's clock came first
+# (runs/netsim-3.rst). Both ports now share one gate, and NETSIM_RELEASE_TIMING=off leaves the comparison out.
 define netsim_run
 	@mkdir -p $(NETSIM_OUT)/$(1)/$(2)
 	@echo "netsim: $(1) $(2) running"
 	@rm -f $(NETSIM_OUT)/$(1)/$(2)/sim.status; start=$$$$(date +%s); \
 	{ $$(call sim_netlist_timed,$(NETSIM_OUT)/$(1)/setup/files.f,$(NETSIM_TOPS),$(NETSIM_SCOPE),$(NETSIM_SDF_$(1)),$(NETSIM_OUT)/$(1)/$(2)/violations.tsv,$(NETSIM_DELAYS_$(1))) \
-	  $(3) +period_ns=$(NETSIM_ENG_NS) +release_timing=off $(NETSIM_PLUSARGS) 2>&1; echo $$$$? > $(NETSIM_OUT)/$(1)/$(2)/sim.status; } \
+	  $(3) +period_ns=$(NETSIM_ENG_NS) +release_timing=$(NETSIM_RELEASE_TIMING) $(NETSIM_PLUSARGS) 2>&1; echo $$$$? > $(NETSIM_OUT)/$(1)/$(2)/sim.status; } \
 	  | tee $(NETSIM_OUT)/$(1)/$(2)/sim.log | grep --line-buffered -E '^(BENCH |NETSIM |FIGURE |netsim: )' || true; \
 	echo "netsim: $(1) $(2) ran in $$$$(( $$$$(date +%s) - start )) s, exit $$$$(cat $(NETSIM_OUT)/$(1)/$(2)/sim.status)"
 	@test "$$$$(cat $(NETSIM_OUT)/$(1)/$(2)/sim.status)" = 0 || { tail -5 $(NETSIM_OUT)/$(1)/$(2)/sim.log; exit 1; }
