@@ -378,9 +378,9 @@ here because the second review above has its own S1 and S2. F3 to F10 are
 the smaller points of that section.
 
 The speed grade's sign-off run is the run of ``match_engine_1200`` by
-``make signoff`` from an empty build folder (run ``@@RUN@@``), and its
-timing, with the macro-gate enables reported as a group, is recorded in run
-``@@RUN@@``.
+``make signoff`` from an empty build folder (run ``signoff-14``), and its
+timing, with the macro-gate enables reported as a group, is recorded in runs
+``speed-1`` (the trial) and ``speed-2`` (the release layout).
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +391,7 @@ timing, with the macro-gate enables reported as a group, is recorded in run
      - severity
      - fix
      - covered by
-   * - F1
+   * - F1 (S1)
      - The chain step ends at a macro clock gate, not at the macro. Since
        release 1.1 the gate's enable is that cycle's chip enable, which for
        the chain step follows from the link word just read (read data, lane
@@ -411,7 +411,7 @@ timing, with the macro-gate enables reported as a group, is recorded in run
      - ``slack`` in the sign-off run, with the macro-gate enables as a
        group in the timing record, and the power figure of the sign-off run
        beside release 1.2's 80.0 mW (run ``signoff-12``)
-   * - F2
+   * - F2 (S2)
      - The locked bench compares cycles with release 1.0 only for images
        with both streams always ready and with release 1.0's token stream,
        so ``stalls``, every image with a gap and every cache-off image are
