@@ -5,7 +5,7 @@ include tools/sim.mk
 BUILD ?= build
 TOP   ?= match_engine
 
-.PHONY: correlation-tables survivor-pins survivor-pins-fault timing-classes timing-classes-release-1.2
+.PHONY: correlation-tables survivor-pins survivor-pins-fault survivor-tests timing-classes timing-classes-release-1.2
 
 # Layout tool sessions against sign-off's timer on the same layout (runs/correlation-1.rst)
 # Sign-off's own figures come from its slack run, whose layout export, Liberty copies and extraction the open timer
@@ -23,14 +23,17 @@ correlation-tables:
 	  --spef $(CORRELATION_SPEF) --signoff-dir $(CORRELATION_SIGNOFF) --modes $(CORRELATION_MODES) --out $(CORRELATION_OUT)
 
 # Mutant survivors and release 1.0 beside the release under the locked bench, every output pin compared
-# (runs/gating-1.rst)
+# (runs/gating-1.rst, runs/mutants-4.rst)
 SURVIVOR_OUT    ?= $(BUILD)/survivors
 SURVIVOR_COMMIT ?= f37f3c2
 SURVIVOR_SEED   ?= 1
 SURVIVOR_SIM  = $(call sim_rtl,{files},$(wildcard sim/macros/*.v sim/cells/*.v) +incdir+tb tb/match_engine_tb.sv,match_engine_tb)
+SURVIVOR_RANDOM_SIM = $(call sim_rtl_random,{files},$(wildcard sim/macros/*.v sim/cells/*.v) +incdir+tb \
+  tb/match_engine_tb.sv,match_engine_tb,{module},{seed})
 
 survivor-pins:
 	@python3 scripts/survivor_pins.py --filelist $(FILELIST) --design design.json --simulator '$(SURVIVOR_SIM)' \
+	  --random-simulator '$(SURVIVOR_RANDOM_SIM)' \
 	  --commit $(SURVIVOR_COMMIT) --seed $(SURVIVOR_SEED) --out $(SURVIVOR_OUT)
 
 # The release copy given the changed ID register, so that it differs from itself
@@ -44,6 +47,13 @@ survivor-pins-fault:
 	@grep -q 'FAIL: the release differs from its own copy' $(SURVIVOR_OUT)/fault/run.log \
 	  || { tail -5 $(SURVIVOR_OUT)/fault/run.log; echo "survivor-pins-fault: failed for another reason"; exit 1; }
 	@echo "survivor-pins-fault: failed as it must"
+
+# Survivors that a test catches, and faults for the unit benches' port request checks, each planted in a copy of
+# the RTL. Every copy must fail its test with that test's own line (runs/mutants-4.rst).
+SURVIVOR_TESTS_OUT ?= $(BUILD)/survivor-tests
+
+survivor-tests:
+	@python3 scripts/survivor_tests.py --filelist $(FILELIST) --out $(SURVIVOR_TESTS_OUT)
 
 # Timing by class at the slow corner in every mode: macro clock-gate enables, the engine root gate, the stream ports
 # and the 20 worst endpoints (runs/timing-2.rst)

@@ -15,27 +15,35 @@ HERE = Path(__file__).resolve().parent
 SUFFIX = "_twin"
 TIMEOUT_S = 300
 
-# Each survivor of the default draw as edits of the source: file, text, replacement, and the count of places
+# Each survivor of both draws as edits of the source: file, text, replacement, and the count of places
+# Default draw by number, the draw --seed 2 as s2-NUMBER
 SURVIVORS = {
-    "11": ("a clamp enable inverted at scan_out[2]", [
+    "0": ("histogram 0's macro gate enable stuck at 1", [
+        ("rtl/lib/regfile_128x64.sv", "assign macro_enable = rclk_on || wclk_on || bist_sel;",
+         "assign macro_enable = 1'b1;", 1),
+    ]),
+    "12": ("back end's port request stuck at 1 in engine_hold", [
+        ("rtl/core.sv", "|| front_port_request || back_port_request;", "|| front_port_request || 1'b1;", 1),
+    ]),
+    "15": ("a clamp enable inverted at scan_out[2]", [
         ("rtl/aon/aon.sv", "    .q     (scan_out[13:0])\n  );\n",
          "    .q     (scan_out_clamped)\n  );\n\n"
          "  logic [13:0] scan_out_clamped;\n"
          "  assign scan_out[13:0] = {scan_out_clamped[13:3], sw_scan_out[2] & ~isolation_n, scan_out_clamped[1:0]};\n", 1),
     ]),
-    "23": ("drain != drain_held dropped from the back end's clock request", [
+    "26": ("drain != drain_held dropped from the back end's clock request", [
         ("rtl/back/token_emitter.sv", " || sent_counted || drain != drain_held;", " || sent_counted;", 1),
     ]),
     "90": ("the red alphabet's bias loaded one step early", [
         ("rtl/back/code_builder.sv", "prepare_step == 4'd1 && prepare_alphabet == 3'(a)",
          "prepare_step == (a == 1 ? 4'd0 : 4'd1) && prepare_alphabet == 3'(a)", 1),
     ]),
-    "99": ("analysis_pass stuck at 1", [
+    "100": ("analysis_pass stuck at 1 outside reset", [
         ("rtl/front/pixel_input.sv", "            analysis_pass <= 1'b0;\n", "            analysis_pass <= 1'b1;\n", 1),
         ("rtl/front/pixel_input.sv", "    end else begin\n      analysis_start <= 1'b0;\n      select_start   <= 1'b0;\n",
-         "    end else begin\n      analysis_start <= 1'b0;\n      select_start   <= 1'b0;\n      analysis_pass  <= 1'b1;\n", 1),
+         "    end else begin\n      analysis_pass  <= 1'b1;\n      analysis_start <= 1'b0;\n      select_start   <= 1'b0;\n", 1),
     ]),
-    "102": ("tile_select step cleared outside WAIT", [
+    "103": ("tile_select step cleared outside WAIT", [
         ("rtl/front/tile_select.sv", "        WAIT: begin\n          step <= '0;\n", "        WAIT: begin\n", 1),
         ("rtl/front/tile_select.sv", "        IDLE: begin\n", "        IDLE: begin\n          step <= '0;\n", 1),
         ("rtl/front/tile_select.sv", "        FETCH: begin\n", "        FETCH: begin\n          step <= '0;\n", 1),
@@ -44,10 +52,45 @@ SURVIVORS = {
         ("rtl/front/tile_select.sv", "        default: begin\n          state <= IDLE;\n",
          "        default: begin\n          state <= IDLE;\n          step  <= '0;\n", 1),
     ]),
-    "105": ("analysis_hold never set", [
-        ("rtl/front/pixel_input.sv", "      analysis_hold <= analysis_hold_next;", "      analysis_hold <= 1'b0;", 1),
+    "109": ("BIST request change stuck at 1 in wake_request", [
+        ("rtl/control/engine_control.sv", "assign wake_request = start_change || bist_change ||",
+         "assign wake_request = start_change || 1'b1 ||", 1),
+    ]),
+    "s2-12": ("reset and image-start clear of the histogram's alpha flag lost", [
+        ("rtl/back/histogram.sv", "    if (!rst_n || image_start) begin\n      alpha_valid <= 1'b0;\n",
+         "    if (1'b0) begin\n      alpha_valid <= 1'b0;\n", 1),
+    ]),
+    "s2-21": ("the clamp of WINDOW_READS bit 15 always open", [
+        ("rtl/aon/aon.sv", "    .d     (sw_snap_window_reads),\n    .q     (snap_window_reads)\n  );\n",
+         "    .d     (sw_snap_window_reads),\n    .q     (window_reads_clamped)\n  );\n\n"
+         "  assign snap_window_reads = {window_reads_clamped[31:16], sw_snap_window_reads[15], "
+         "window_reads_clamped[14:0]};\n", 1),
+        ("rtl/aon/aon.sv", "  clamp_low #(.WIDTH(32)) u_window_reads_clamp (",
+         "  logic [31:0] window_reads_clamped;\n\n  clamp_low #(.WIDTH(32)) u_window_reads_clamp (", 1),
+    ]),
+    "s2-24": ("the reset window inverted in the analysis gate enable", [
+        ("rtl/front/front_end.sv", "(analysis_pass || reset_window)", "(analysis_pass || !reset_window)", 1),
+    ]),
+    "s2-102": ("tile 10's parameter entry written whenever tile 10 is selected", [
+        ("rtl/front/tile_select.sv", "((state == OFFER && tile == 5'(k)) || reset_window)",
+         "(((state == OFFER || k == 10) && tile == 5'(k)) || reset_window)", 1),
+    ]),
+    "s2-105": ("reset and image-start clear of the histogram's distance flag lost", [
+        ("rtl/back/histogram.sv", "    if (!rst_n || image_start) begin\n      distance_valid <= 1'b0;\n",
+         "    if (1'b0) begin\n      distance_valid <= 1'b0;\n", 1),
+    ]),
+    "s2-109": ("the row buffer's issued-pixel gate always open", [
+        ("rtl/front/row_buffer.sv", "    .enable      (issue || reset_window),", "    .enable      (1'b1),", 1),
+    ]),
+    "s2-110": ("open_head dropped from the chain walker's still_open", [
+        ("rtl/search/chain_walker.sv", "assign still_open   = open_live && (open_walking || open_head);",
+         "assign still_open   = open_live && open_walking;", 1),
     ]),
 }
+
+# Survivors whose lost reset leaves a flag unknown for good in a four-state run
+# Their copy of the named module starts from random two-state values instead, as a register does at power-up.
+RANDOM_START = {"s2-12": "histogram", "s2-105": "histogram"}
 
 # Copies that must and must not differ, to show the comparison working
 CONTROLS = {
@@ -109,11 +152,17 @@ def run(arguments, name, copies, runs, out):
     """Run every bench run with the twin beside the release, and return the differences of each run."""
     listing = out / "files.f"
     listing.write_text("".join(f"{path}\n" for path in rtl_files(arguments.filelist) + copies + [HERE / "survivor_twin.sv"]))
+    simulator = arguments.simulator
+    if name in RANDOM_START:
+        if not arguments.random_simulator:
+            raise PinsError(f"{name}: needs --random-simulator for its random start")
+        simulator = arguments.random_simulator.replace("{module}", RANDOM_START[name] + SUFFIX) \
+            .replace("{seed}", str(arguments.seed or 1))
     results = {}
     for plusargs in runs:
         label = plusargs.replace("+", "").replace(" ", ",")
         log = out / f"{label.replace('=', '_').replace(',', '_')}.log"
-        command = shlex.split(arguments.simulator.replace("{files}", str(listing))) + shlex.split(plusargs) + \
+        command = shlex.split(simulator.replace("{files}", str(listing))) + shlex.split(plusargs) + \
             [f"+period_ns={arguments.period_ns}"]
         start = time.time()
         try:
@@ -138,6 +187,8 @@ def main():
     parser.add_argument("--filelist", required=True, help="RTL file list of the release")
     parser.add_argument("--design", required=True, help="design description with the bench's runs")
     parser.add_argument("--simulator", required=True, help="simulator command line, with {files} for the file list")
+    parser.add_argument("--random-simulator",
+                        help="the same with a random two-state start of one module, with {module} and {seed}")
     parser.add_argument("--out", required=True)
     parser.add_argument("--only", nargs="+", help="survivors or controls to run")
     parser.add_argument("--plant", help="survivor or control whose edits the release copy takes too, to see the check fail")
@@ -167,6 +218,8 @@ def main():
             differing = {label: pins for label, (_, pins) in results.items() if pins}
             outside = sum(count - reset for pins in differing.values() for count, reset in pins.values())
             pins = sorted({pin for found in differing.values() for pin in found})
+            if name in RANDOM_START:
+                change = f"{change}, {RANDOM_START[name]} from a random start"
             rows.append((name, change, len(results), len(differing), ", ".join(pins) or "none", outside))
             if name == "release" and differing:
                 failures.append("the release differs from its own copy")
