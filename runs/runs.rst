@@ -11,7 +11,7 @@ Overflow counts gcell edges short of real tracks. Cell area leaves out
 macros, taps and fillers, and utilization counts cells, taps and macros over
 the core (49,726 um² up to ``signoff-8``, 47,036 um² from ``eco-3`` on). Runs
 from ``eco-4`` on are of release 1.1, and ``cacheoff-1``, ``eco1-1``, ``signoff-12`` and ``release-3`` are of
-release 1.2.
+release 1.2. Runs from ``speed-1`` on are of release 2.0 at 833 ps.
 
 The records of the runs are in this folder: ``multiplier_candidates.rst``,
 ``place-1.rst``, ``place-3.rst``, ``ir_estimate.rst``, ``cts-1.rst``,
@@ -24,7 +24,11 @@ The records of the runs are in this folder: ``multiplier_candidates.rst``,
 ``power-2.rst``, which also records ``power-1``, ``correlation-1.rst``,
 ``signoff-11.rst``, which also records ``release-2``, ``powerup-1.rst``,
 ``mutants-3.rst``, ``cacheoff-1.rst``, ``eco1-1.rst``, ``netsim-2.rst`` and
-``signoff-12.rst``, which also records ``release-3``.
+``signoff-12.rst``, which also records ``release-3``. Release 2.0, the
+1.2 GHz speed grade, adds ``speed-1.rst``, ``speed-2.rst``, ``lockstep-1.rst``,
+``erratum-1.rst``, ``erratum-2.rst``, ``netsim-3.rst``, ``mutants-4.rst``,
+``rebuild-lock-1.rst``, ``signoff-13.rst`` and ``signoff-14.rst``, which also
+records ``release-4``.
 
 .. list-table::
    :header-rows: 1
@@ -600,3 +604,83 @@ The records of the runs are in this folder: ``multiplier_candidates.rst``,
      - 0
      - 9,823
      - 51.5%
+   * - speed-1
+     - placed and routed trial of release 1.2's function at 833 ps (commit ``5e44801``); worst paths read by class in every mode; sign-off's slack, electrical and clocks on it
+     - routed; those three checks passed (+24.0 ps setup, +11.6 ps hold by sign-off)
+     - +18.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 9,920
+     - 51.7%
+   * - speed-2
+     - release 2.0 RTL at 833 ps: macro gates on registered supersets, one gate for each register file, registered root enable (``a908080``), then the pixel slots holding raw beats and the token skid sampling when empty (``88a55ed``)
+     - routed twice; the second is the release layout
+     - +17.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 9,898
+     - 51.6%
+   * - lockstep-1
+     - lockstep check of the RTL against release 1.2's, 12 bench runs and 10 seeds, and its planted one-cycle change of ``pix_tready``
+     - 120 of 120 runs equal; the planted change caught in ``stalls`` and ``photo``
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - erratum-1
+     - the stream-error toggle flipped on an image's first bad beat only, 16 fab_clk phases and 3 delays at 833 and 909 ps
+     - pairs set on the new RTL, missed 25 of 96 on release 1.2; ``CLEAR`` during an image then a bad beat failed 32 of 32
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - erratum-2
+     - the toggle flipped on the first of consecutive bad beats (``8000a07``)
+     - 128 of 128 runs passed; release 1.2 missed 25 of 96 pairs
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - netsim-3
+     - netsim-2's cycle difference traced; netlist runs at SS and FF at 833 ps on release 1.2's netlist
+     - cause: a head register file's read and write gates, the write edge first by rounding; release 1.2's netlist failed at FF
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - mutants-4
+     - coverage and both mutant draws on the release 2.0 RTL at ``a908080``, with a test or a reason for each survivor
+     - coverage 99.06%, 98.66%; default 26 of 30, 16 of 20; second draw 27 of 30, 16 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - rebuild-lock-1
+     - ``signoff lock`` at the commits of releases 1.0, 1.1 and 1.2 against today's lock
+     - LOCK FAIL at each
+     -
+     -
+     -
+     -
+     -
+     -
+     -
