@@ -279,7 +279,15 @@ def timing_of(port, constraints):
         return "static", ""
     clocks = sorted(set().union(*(facts["clocks"] for facts in seen.values())))
     if any(facts["async"] for facts in seen.values()):
-        return "async", f"{max(facts['limit'] for facts in seen.values()):g} max"
+        # Give the bound of the functional modes, and the larger one of shift apart
+        # The bound is one engine period, which is 10 ns in shift.
+        limits = {mode: facts["limit"] for mode, facts in seen.items()}
+        least = min(limits.values())
+        text = f"{least:g} max"
+        others = sorted(set(limits.values()) - {least})
+        for value in others:
+            text += f", {value:g} in {', '.join(mode for mode, limit in limits.items() if limit == value)}"
+        return "async", text
     budgets = {mode: facts["budget"] for mode, facts in seen.items() if not facts["bound"] and facts["budget"] > 0}
     if not budgets:
         return ", ".join(clocks), "none"
