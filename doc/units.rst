@@ -41,13 +41,14 @@ of these modules, in ``rtl/lib``.
 =====================  =================================================================
 module                 contents
 =====================  =================================================================
-``sram_256x128``       ``fakeram_256x128`` with a BIST multiplexer and a clock gate on
-                       the chip enable that reaches the macro
-``sram_64x256``        ``fakeram7_64x256`` with a BIST multiplexer and a clock gate on
-                       the chip enable
+``sram_256x128``       ``fakeram_256x128`` with a BIST multiplexer and a clock gate
+                       that opens on ``clk_on`` or ``bist_sel``; the chip enable goes
+                       to the macro's own pin
+``sram_64x256``        ``fakeram7_64x256``, wrapped as ``sram_256x128``
 ``regfile_128x64``     ``fakeregfile_128x64`` (one read, one masked write port) with a
-                       BIST multiplexer, the read clock gated on the read enable and
-                       the write clock on the write enable
+                       BIST multiplexer and one clock gate for both ports, open on
+                       ``rclk_on``, ``wclk_on`` or ``bist_sel``; the read and write
+                       enables go to the macro's own pins
 ``clock_gate``         the kit's integrated clock gate (ICGx4, LVT), test enable from
                        ``scan_en``
 ``sync_bit``           two-stage synchronizer, parameter ``RESET_VALUE``
@@ -62,6 +63,78 @@ and ``we`` 0. A write (``ce`` and ``we`` 1) leaves ``rdata`` unchanged. With
 1 (``rdata`` otherwise holds) and writes the bits of ``wmask`` when ``wen`` is
 1; a read of the word being written returns the old contents. Read data
 appears after the rising edge that samples the address.
+
+Macro clock enables
+-------------------
+
+A macro's clock gate has an enable setup of 85 to 97 ps at SS, about twice
+the 50 ps of the macro's own enable pins. The gate therefore does not take
+the exact enable. The unit that owns the macro drives ``clk_on`` (or
+``rclk_on`` and ``wclk_on``) from registers, and it is 1 in every cycle in
+which the unit enables the macro and in some cycles in which it does not.
+The exact enable still reaches the macro's pin, so an extra open cycle costs
+clock power but never an access. In BIST the gate opens on ``bist_sel``, the
+registered issue flag of every BIST access. In simulation each unit asserts
+that every access finds its gate open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - macros
+     - gate enable
+     - 1 while
+   * - ``u_window0`` to ``u_window3``
+     - ``window_clk_on`` from ``search``, one for the four banks
+     - a word or a candidate is held, a fetch is asked, an extension is valid
+       or a stale read is replayed
+   * - ``u_link0``, ``u_link1``
+     - ``link_clk_on`` from ``search``, one for both
+     - a link is written, a first candidate or a table read is pending, or a
+       lane is reading
+   * - ``u_head0``, ``u_head1``
+     - ``head*_rclk_on`` and ``head*_wclk_on`` from ``search``
+     - the next insertion goes to that macro, and for the write port also while
+       the heads are cleared
+   * - ``u_rowbuf0``, ``u_rowbuf1``
+     - ``rowbuf*_clk_on`` from ``front_end``
+     - a pixel waits in the input slots and the buffer is in use
+   * - ``u_cost``
+     - ``cost_clk_on`` from ``front_end`` or ``scratch_clk_on`` from
+       ``back_end``
+     - ``tile_analysis`` is in one of its macro states, or the code builder
+       emits or writes
+   * - ``u_hist0`` to ``u_hist2``
+     - ``hist*_rclk_on`` and ``hist*_wclk_on`` from ``back_end``
+     - a count or a code-builder lane reads, or the write enable, which is a
+       register, is 1
+
+The two ports of a register file share one gated clock net, which feeds
+both ``rclk`` and ``wclk``. A head insertion reads and writes one word in
+one cycle and needs the old word, which the macro model returns only when
+both ports see the same edge. With a gate on each port the two clocks
+differed by the gates' delays, and the netlist runs of ``runs/netsim-3.rst``
+read the new word. The register file is therefore clocked whenever either
+port is used.
+
+Engine clock
+------------
+
+``core`` gates the engine clock at the root with ``u_engine_gate``. The
+gate stands at the root of the tree, so its enable check loses the whole
+insertion delay, and its enable comes from registers:
+
+* ``engine_hold``, a register loaded with every group's ``clock_request``,
+  the reset window and the ``port_request`` outputs of ``front_end`` and
+  ``back_end``, so the clock runs in the cycle after each request
+* the reset window's own register
+* ``wake_request`` of ``engine_control``: a change of the start, BIST or
+  snapshot toggle, or ``drain``. These rise straight from their
+  synchronizers, and no register can know them a cycle ahead.
+
+The request receivers of ``engine_control``, the reset synchronizer, the
+reset-window counter and the stream port registers of ``pixel_input`` and
+``token_output`` stay on the free-running ``eng_clk``.
 
 Memories
 --------
@@ -135,8 +208,9 @@ plane codes, counts histograms and formats tokens. The search latency ends at
 the ``cmd`` transfer of a searched position.
 
 Control
-    ``engine_control`` captures ``W`` and ``H`` at ``START`` and gives every
-    unit ``cfg_width``, ``cfg_height`` and a one-cycle ``image_start``. The
+    ``engine_control`` captures ``W``, ``H`` and ``CACHE_OFF`` at ``START``
+    and gives every unit ``cfg_width``, ``cfg_height`` and a one-cycle
+    ``image_start``, and the back end ``cfg_cache_off``. The
     search and back-end groups clear the heads and histograms themselves after
     ``image_start``. The parameter file is not cleared, because the first
     stripe uses centre 0 by a flag. ``drain`` asks every unit to stop at a token boundary;
@@ -147,11 +221,16 @@ Group modules
 -------------
 
 ``core`` instantiates three group modules, ``engine_control``, ``mbist`` and
-the macro wrappers. Every group has ``clk`` (``eng_clk``) and ``rst_n`` (the
-engine's synchronized reset, synchronous use). Memory ports use the wrapper
-names: ``*_ce``, ``*_we``, ``*_addr``, ``*_wdata``, ``*_rdata`` for an SRAM and
-``*_ren``, ``*_raddr``, ``*_rdata``, ``*_wen``, ``*_waddr``, ``*_wdata``,
-``*_wmask`` for a register file.
+the macro wrappers. Every group has ``clk`` (the engine clock behind the root
+gate) and ``rst_n`` (the engine's synchronized reset, synchronous use), and
+``scan_en``, ``reset_window`` and ``clock_request`` for its gates and the
+root gate. ``front_end`` and ``back_end`` also take ``port_clk``, the
+free-running ``eng_clk`` of their stream port registers, and give
+``port_request``, which is 1 when a port register can raise a request at the
+next edge. Memory ports use the wrapper names: ``*_ce``, ``*_we``,
+``*_addr``, ``*_wdata``, ``*_rdata`` for an SRAM and ``*_ren``, ``*_raddr``,
+``*_rdata``, ``*_wen``, ``*_waddr``, ``*_wdata``, ``*_wmask`` for a register
+file, and the gate enables of the table in `Macro clock enables`_.
 
 ``front_end #(MULTIPLIER_CANDIDATES)``
     inputs ``cfg_width[10:0]``, ``cfg_height[20:0]``, ``image_start``,
@@ -178,7 +257,8 @@ names: ``*_ce``, ``*_we``, ``*_addr``, ``*_wdata``, ``*_rdata`` for an SRAM and
     ``image_start`` and holds ``res_ready`` low until they are clear.
 
 ``back_end``
-    inputs ``cfg_width[10:0]``, ``image_start``, ``drain``; the command
+    inputs ``cfg_width[10:0]``, ``cfg_cache_off``, ``image_start``,
+    ``drain``; the command
     stream ``cmd_*`` and the parameter stream ``prm_*`` as sinks; the token
     port ``tok_tdata[63:0]``, ``tok_tvalid``, ``tok_tlast``, input
     ``tok_tready``; outputs ``image_done`` (one-cycle pulse when the
