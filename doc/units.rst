@@ -172,15 +172,15 @@ happens when both are 1.
 
 Residual stream (front end to search), one match-pass position a transfer:
 
-==================  =====  ===================================================
-signal              width  meaning
-==================  =====  ===================================================
-``res_valid``       1
-``res_ready``       1
-``res_pixel``       32     residual ``q[p]``
-``res_last_stripe`` 1      ``p`` is the last position of its stripe
-``res_last_image``  1      ``p`` is the last position of the image
-==================  =====  ===================================================
+===================  =====  ===================================================
+signal               width  meaning
+===================  =====  ===================================================
+``res_valid``        1
+``res_ready``        1
+``res_pixel``        32     residual ``q[p]``
+``res_last_stripe``  1      ``p`` is the last position of its stripe
+``res_last_image``   1      ``p`` is the last position of the image
+===================  =====  ===================================================
 
 Parameter stream (front end to back end), one finished parameter token a
 transfer: ``prm_valid``, ``prm_ready``, ``prm_token[63:0]``. The back end
@@ -189,19 +189,19 @@ previous stripe.
 
 Command stream (search to back end), one position a transfer, in order:
 
-==================  =====  ===================================================
-signal              width  meaning
-==================  =====  ===================================================
-``cmd_valid``       1
-``cmd_ready``       1
-``cmd_kind``        2      0 coded alone, 1 first position of a backreference,
-                           2 covered by a backreference
-``cmd_pixel``       32     ``q[p]``, for the color cache
-``cmd_length``      13     backreference length (kind 1)
-``cmd_distance``    12     backreference distance (kind 1)
-``cmd_last_stripe`` 1
-``cmd_last_image``  1
-==================  =====  ===================================================
+===================  =====  ===================================================
+signal               width  meaning
+===================  =====  ===================================================
+``cmd_valid``        1
+``cmd_ready``        1
+``cmd_kind``         2      0 coded alone, 1 first position of a backreference,
+                            2 covered by a backreference
+``cmd_pixel``        32     ``q[p]``, for the color cache
+``cmd_length``       13     backreference length (kind 1)
+``cmd_distance``     12     backreference distance (kind 1)
+``cmd_last_stripe``  1
+``cmd_last_image``   1
+===================  =====  ===================================================
 
 The back end decides between cache and literal for kind 0, maps distances to
 plane codes, counts histograms and formats tokens. The search latency ends at
