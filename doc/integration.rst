@@ -16,10 +16,13 @@ Release 1.1 gates the block's clocks for power and keeps the footprint of
 release 1.0: the die, the pins (edge, layer, order and place), the macro
 places, the bumps and the rail straps are the same, and the abstract LEF is
 byte for byte that of release 1.0, so a top that placed release 1.0 takes
-release 1.1 unchanged. ``make footprint-check`` compares every build with a
-summary of release 1.0 (``runs/footprint_release_1_0.txt``). The pin table
-below changed in one row: ``test_mode`` now reaches the engine only through
-an always-on buffer, so it no longer loads switched cells directly.
+release 1.1 unchanged. Releases 1.2 and 2.0 keep the same footprint, and
+``make footprint-check`` compares every build with a summary of release 1.2
+(``runs/footprint_release_1_2.txt``). The pin table below changed in one row
+in release 1.1: ``test_mode`` now reaches the engine only through an
+always-on buffer, so it no longer loads switched cells directly. Release 2.0
+runs ``eng_clk`` at 1.2 GHz with new stream budgets, and `Release 2.0`_ says
+what a top takes again.
 
 Hand-off files
 --------------
@@ -467,6 +470,8 @@ every group with its place and cells, and :doc:`floorplan` says how they
 were placed. A fix that uses a flop must also connect its clock, which is
 tied low.
 
+*Release 2.0*: each group holds five more cells (see `Spare groups`_).
+
 Release 1.2
 -----------
 
@@ -522,6 +527,142 @@ controlled in a scan test. A scan test can't set them, so it reaches the 13
 new gates only through their other inputs, and their faults are covered by
 the testbench alone.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz speed grade of release 1.2. ``eng_clk`` runs at
+833 ps at SS in place of 909 ps, and ``fab_clk``, scan shift at 100 MHz and
+BIST stay as they were. The function is release 1.2's, with ``CACHE_OFF``
+now in the RTL, and every beat and token keeps its cycle of release 1.2,
+counted from the first accepted beat of an image (:doc:`specification`,
+Cycles at the pins). The block is laid out again on every layer, so your
+top takes most views again but keeps its floorplan.
+
+What you keep
+~~~~~~~~~~~~~
+
+The abstract LEF is byte for byte release 1.2's (sha256 ``070a905f...``), so
+the block's place, its blockages and its rail pins on M9 stay as your top
+has them. The die, the pins with their edge, layer, order and place, the
+bumps and the straps on M8 and M9 are those of releases 1.0 to 1.2.
+``make footprint-check`` on the ``signoff-13`` layout found no difference
+from the summary of release 1.2, the macro places and the rails below M8
+included. The pin table and the bump map above are written from that
+layout. The UPF, its power states and the clamps are unchanged.
+
+What you take again
+~~~~~~~~~~~~~~~~~~~
+
+=======================  ================================================================
+view                     what changed
+=======================  ================================================================
+GDS, netlist, SPEF       new on every layer: new cells, placement, trees and wires
+timing models            eight again, one for each mode at SS and at FF, at 1.2 GHz
+hand-off SDCs            ``eng_clk`` at 833 ps, ``pix_*`` at 335 ps and ``tok_*`` at
+                         417 ps, new reference pins for the port budgets, and the bounds
+                         of one engine period at 833 ps (10 ns in ``shift``)
+scan patterns            new chains, which now hold ``CONFIG`` and its two copies
+=======================  ================================================================
+
+The stream budgets keep their share of the engine period, 365 and 455 ps
+scaled by 833 / 909, as the pin table gives them. The port budgets now count
+from ``u_core/u_front_end.u_tile_analysis.g_field[4].field_last_total[8]``
+on ``eng_clk`` and ``u_aon/u_ring_west.q[100]`` on ``fab_clk``, the
+registers nearest the mean clock arrival on the new layout. In ``shift`` the
+bounds of the asynchronous pins and between the clocks are now 10 ns, where
+releases 1.0 to 1.2 kept 909 ps.
+
+The block closes its stream budgets with this slack in ``func`` at SS, from
+``make timing-classes`` on the ``signoff-13`` layout and on release 1.2's
+layout at 909 ps (ps):
+
+==================================  ===========  ===========
+ports                               release 1.2  release 2.0
+==================================  ===========  ===========
+``pix_*`` in                        27.4         121.5
+``pix_tready`` out                  100.4        105.2
+``tok_tready`` in                   51.7         34.2
+``tok_*`` out                       70.5         81.3
+==================================  ===========  ===========
+
+``make signoff-views`` on the ``signoff-13`` layout read each model alone
+with its mode's hand-off SDC and found every port within 1.5 ps of the
+block's own setup slack and 0.9 ps of its hold slack (limit 10 ps), and
+``make handoff-sdc-check`` found the hand-off SDCs equal to the project's
+constraints in all four modes.
+
+The block has no scan patterns of its own, so regenerate yours from the new
+netlist. ``make signoff-scan`` on the ``signoff-13`` layout traced 12,789
+scan flops (12,779 in release 1.2) on the same 16 chains:
+
+========  =============  ==================  ===============================================
+chains    clock          flops               ``CACHE_OFF`` registers
+========  =============  ==================  ===============================================
+0 to 13   ``eng_clk``    850 to 863 a chain  the engine's copy
+                                             (``u_core/u_engine_control.cfg_cache_off``),
+                                             chain 6, flop 16
+14, 15    ``fab_clk``    360 a chain         ``CONFIG`` (``u_aon/u_ahb_regs.cache_off``),
+                                             chain 14, flop 14, and its start copy
+                                             (``u_aon/u_ahb_regs.start_cache_off``),
+                                             chain 15, flop 339
+========  =============  ==================  ===============================================
+
+Release 1.2 built the three registers from spare flops without a scan
+input, so a scan test could neither set nor observe them. In release 2.0
+they are ordinary scan flops on these chains.
+
+Power and IR
+~~~~~~~~~~~~
+
+Sign-off's power on the peak workload is 95.1 mW in ``signoff-13`` (80.0 mW
+for release 1.2), within the 100 mW of the specification. It includes the
+speed grade's specified SRAM power, 3.82 mW for each 256x128 or 64x256 macro
+and 2.19 mW for each register file, 45.3 mW in all, and :doc:`floorplan`
+(Release 2.0) breaks it down. An engine that is isolated and held in reset
+with its rail up still closes its register gates eight cycles after the
+reset asserts.
+
+The power of the other states was not measured on this layout. ``make
+power-figures`` stopped on its photo run, which clocked ``eng_clk`` at
+909 ps while the step counts the toggles of an 833 ps clock, so the table in
+`Power-up and power-down`_ still gives release 1.1's figures.
+
+Sign-off's static IR drop is within 2.4% on every rail (`IR maps`_ gives the
+figures and the maps of this layout). ``make signoff-ir`` on the
+``signoff-13`` layout, with its own cell activity, gave 0.98% on
+``VDD_SW``, 2.13% on ``VDD_AO`` and 1.18% on ``VSS`` at 1.0 times.
+
+Spare groups
+~~~~~~~~~~~~
+
+The 28 spare groups are laid out again, 24 over the switched area and 4 in
+the always-on band, and none is used. Each group now holds 17 cells: two
+INVx2, two NAND2x1, two NOR2x1, an AND2x2, an OR2x2, an AOI22x1, an
+OAI22x1, two AO22x1, a BUFx2, two DFFHQNx1 and a TIEHIx1, their inputs tied
+low by a TIELOx1. The AND2, OR2, constant 1 and second AO22 and flop are
+new, because the ECO of release 1.2 lacked them (:doc:`floorplan`, Spare
+groups). ``build/final/spares.txt`` lists every group with its place and
+cells. The flops still give QN only, and their clocks are tied low, so a
+fix that uses one must connect its clock.
+
+Stream errors
+~~~~~~~~~~~~~
+
+Software sees one change from release 1.2. Every run of bad beats in
+consecutive cycles now sets ``STREAM_ERROR``, once, and a bad beat after a
+``CLEAR`` sets it again. Releases 1.0 to 1.2 could miss a pair of bad beats
+in consecutive cycles, about one pair in four at 1.1 GHz, so on those
+releases a ``STREAM_ERROR`` of 0 did not prove that an image was framed
+correctly (:doc:`specification`, Stream errors). ``make signoff-erratum``
+ran 128 cases on this release's RTL, 25 of them with no ``fab_clk`` edge
+between the two flips that release 1.2 would make, and every case passed. The registers, ``ID`` and ``CONFIG`` included, read as in release 1.2,
+so a driver of release 1.2 needs no change and can't tell the two releases
+apart by a register. The
+cycles from an accepted ``START`` to the first ``pix_tready``, and the BIST
+time seen on ``fab_clk``, move with the clock ratio (1.5 ``eng_clk`` cycles a
+``fab_clk`` cycle, 1.375 before). ``BIST_CYCLES`` counts engine cycles and
+does not move.
+
 What was checked
 ----------------
 
@@ -546,7 +687,8 @@ target                   what it shows
                          passes intact
 ``signoff-power``        the same without delays, with every switched cell at X
 ``footprint-check``      die, rows, regions, macros, every pin, every rail shape, the bumps and
-                         the abstract equal release 1.0's
+                         the abstract equal release 1.2's, or differ only where
+                         ``runs/footprint_allowances.toml`` allows
 ``signoff-ports``,       the stream ports while the engine idles behind its root gate with a
 ``netsim-ports``         token held and a beat offered, on the RTL and the routed netlist
 ``power-figures``        the power of each state in the table above
@@ -554,6 +696,10 @@ target                   what it shows
 
 Each of them is seen to fail once on a bad input (``make
 signoff-scripts-faults``, described in the sign-off scripts document).
+
+On the ``signoff-13`` layout ``make signoff-scripts`` passed 19 of its 21
+steps. ``power-figures`` and ``power-release`` stopped, as `Power and IR`_
+says, so the power of the states was not checked on this release.
 
 No top has yet been routed or timed against the views. The abstract was read
 by the layout tool alone, and no router has landed a grid on its rail pins.
