@@ -18,6 +18,10 @@ earlier run. The scripts place the macros, regions, straps and bump feed
 points relative to the outline, and read the pins from
 ``constraints/pins.txt``, a table written from release 1.0's layout.
 
+Release 2.0, the 1.2 GHz speed grade, keeps this floorplan and is laid out
+again at ``eng_clk`` 833 ps. What it changes, and its own figures, are in
+`Release 2.0`_ at the end.
+
 Area and outline
 ----------------
 
@@ -290,6 +294,9 @@ beside the AHB decode, 3 of band group 26 beside the start bank and 3 of
 switched group 11 beside the cache comparison. The floorplan, the rows and
 every cell's place are unchanged. ``build/eco1/final/eco1_report.txt`` lists
 the cells used and those left in each group.
+
+*Release 2.0*: each group holds five more cells, which the ECO of release
+1.2 lacked (see `Spare groups`_).
 
 Pins
 ----
@@ -993,3 +1000,73 @@ Macro placement and Power grid) fixed both. The worst ``VDD_SW`` drop is now
 at the tile-cost macro in the north-east corner, which has no ``VDD_SW``
 bump within 50 um, and the worst ``VDD_AO`` drop at the east ring stage,
 almost 90 um from the nearest ``VDD_AO`` bump.
+
+Release 2.0
+-----------
+
+Release 2.0 runs ``eng_clk`` at 833 ps and is laid out again on every layer
+by the same scripts. The die and core, the rows, the always-on band and
+island, the macro places and orientations, the pins and their order, the
+bumps and the straps on M8 and M9 are those of release 1.2, and no macro
+moved. The abstract LEF is byte for byte release 1.2's (sha256
+``070a905f...``), and ``make footprint-check`` holds every build to the
+summary of release 1.2 in ``runs/footprint_release_1_2.txt``. On the
+``signoff-13`` layout it found no difference, the rails below M8 included.
+The figures of this part are those of the layout that sign-off judged in run
+``signoff-13``. A figure from one of the project's own scripts names the make
+target that was run on that layout.
+
+Cells and utilization
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL holds release 1.2's ``CONFIG`` bit and its two copies as ordinary
+scan flops, the registered clock enables of the macro gates and the root
+gate, and one gate for both ports of each register file.
+
+=============================  ========================  ========================
+figure                         release 1.2               release 2.0
+=============================  ========================  ========================
+cells placed                   64,523                    65,185
+clock gates                    157                       153
+spare cells                    336, 36.3 um²             476, 54.3 um²
+cell area                      9,823.4 um²               9,898.0 um²
+utilization                    51.5%                     51.6%
+SLVT share (limit 32%)         8.7%                      11.7% (7,596 cells)
+=============================  ========================  ========================
+
+Release 1.2's figures are those of ``signoff-12``. Release 2.0's come from
+``make signoff-layout`` on the ``signoff-13`` layout, except the spare cells,
+which ``build/final/spares.txt`` lists. The utilization counts cells, taps
+and macros over the core, without fillers, against 52% within one point.
+
+Spare groups
+~~~~~~~~~~~~
+
+The flow places 28 groups again, 24 over the switched area and 4 in the
+band, by the rule of `Spare cells`_, and each group gained five cells
+(``flow/spares.tcl``):
+
+========================  ======  ================================================
+cell                      count   use in a fix
+========================  ======  ================================================
+INVx2                     2       inversion, or a buffer with the other
+NAND2x1, NOR2x1           2, 2    a term added to or taken from a condition
+AND2x2, OR2x2             1, 1    a term of true polarity without an inverter (new)
+AOI22x1, OAI22x1          1 each  a wider condition
+AO22x1                    2       a two-way select, or an AND with one pair tied
+                                  low (one new)
+BUFx2                     1       a long net split, or a little hold delay
+DFFHQNx1                  2       one cycle of delay, or a one-bit register (one
+                                  new)
+TIEHIx1                   1       a constant 1 (new)
+TIELOx1                   1       ties every input of the group low
+========================  ======  ================================================
+
+The ECO of release 1.2 (``runs/eco1-1.rst``) lacked exactly these cells. It
+built ``CONFIG`` with its decode, hold, reset and read-back from band group
+25, which had no AND2, OR2 or constant 1, so an AND of two terms took an
+AO22 with one pair tied low, and the group used 10 of its 11 gates and its
+only flop. The start copy and the engine's copy each took the flop of
+another group. The 28 groups hold 476 cells of 54.3 um², which the
+utilization above counts. The gates and ties are kept by every later stage,
+the 56 flops are left free with their clocks tied low, and none is used.
