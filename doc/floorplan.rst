@@ -1070,3 +1070,97 @@ only flop. The start copy and the engine's copy each took the flop of
 another group. The 28 groups hold 476 cells of 54.3 um², which the
 utilization above counts. The gates and ties are kept by every later stage,
 the 56 flops are left free with their clocks tied low, and none is used.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built as in release 1.1 (see `Clocks`_): LVT buffers, skew
+bounded at 25 ps, the sink slew held to 60 ps at SS, the root gate under the
+``eng_clk`` pin and each macro gate beside its macro as an ICGx8DC. No useful
+skew is used, because the flow has none, so every sink of a tree is balanced
+to one arrival. A register file now has one gate, whose net feeds both its
+``rclk`` and ``wclk``, so 14 macro gates clock the 19 macro clock pins, and
+the block has 153 gates: release 1.2's 157, less the five second gates of
+the register files, and one for the ``CONFIG`` bank.
+
+The layout flow's own report of each branch (``build/eco/trees.txt``,
+extracted wires, ps) on the ``signoff-13`` layout, beside release 1.1's
+``eco-6``:
+
+==================================  =============================  =============================
+figure                              release 1.1 (``eco-6``)        release 2.0
+==================================  =============================  =============================
+register arrival at SS, latest      359.4 to 387.5 (mean 377.5)    394.2 to 424.8 (mean 412.3)
+skew at SS                          28.1                           30.6
+register arrival at FF, earliest    182.8 to 204.9 (mean 195.5)    204.7 to 221.3 (mean 213.5)
+macro clock pins, mean at SS        376.2                          414.4 (406.6 to 423.0)
+free-running branch, SS             379.0 (415 pins), skew 12.3    420.1 (416 pins), skew 11.7
+root-gated registers, SS            375.8 (2,905 pins), skew 16.1  411.7 (2,908 pins), skew 15.6
+search group, SS                    379.0 (2,233 pins), skew 13.2  412.5 (2,236 pins), skew 15.1
+==================================  =============================  =============================
+
+The insertion delay is about 35 ps longer than in release 1.1, and the
+skew over all registers 2.5 ps larger. The longer delay costs the port
+paths nothing, because their budgets count from the mean arrival at the
+registers, and only a port register's offset from that mean moves its
+budget, which the port-skew limit of 41.7 ps bounds (45.5 ps at 909 ps).
+The root gate's check loses the whole delay (see `Clock-gating checks`_).
+
+Clock-pin slew
+~~~~~~~~~~~~~~
+
+Sign-off limits the slew at every register and macro clock pin to 60 ps at
+the typical corner, and the tree is built to meet that limit at SS, where
+the tree builder holds the sink slew to 60 ps. ``make signoff-layout`` reads
+the slew at every pin of both trees on the ``signoff-13`` layout in each
+mode at each corner. The four modes read the same figures. Worst slew in
+ps:
+
+==========================  ==========  ==========  ==========  =========================
+pins                        SS          TT          FF          release 1.2, SS / TT / FF
+==========================  ==========  ==========  ==========  =========================
+``eng_clk`` register pins   53.6        37.5        30.6        53.6 / 37.4 / 29.9
+``eng_clk`` macro pins      38.8        27.7        22.0        34.7 / 23.9 / 18.3
+``fab_clk`` register pins   31.3        23.2        19.4        34.3 / 25.9 / 21.4
+other tree pins             91.1        81.1        78.3        106.8 / 96.2 / 93.4
+==========================  ==========  ==========  ==========  =========================
+
+The worst register pin at SS is a ``cross_color_search`` register
+(``g_coefficient[2].g_candidate[1].low_s6[1]``). The other tree pins are
+held to the kit's own limit (320 ps), not to 60 ps, and the worst of them is
+the clock input of the predictor gate, which feeds 839 registers. Release
+1.2's figures are those of ``make signoff-scripts-eco1`` in run
+``signoff-12``.
+
+Clock-gating checks
+~~~~~~~~~~~~~~~~~~~
+
+A gate's enable is timed against the edge that it passes, with the kit
+gate's setup and hold, in every mode. Each macro gate now takes a registered
+superset of its macro's enable (:doc:`units`), and the root gate's enable
+comes from ``engine_hold`` and the few terms that must rise straight from a
+synchronizer. ``make timing-classes`` gives the setup slack of each gate's
+enable at SS in ``func`` on the ``signoff-13`` layout and on release 1.2's
+layout at its own 909 ps (slack in ps). ``off`` and ``bist`` read the same
+within 1 ps.
+
+========================  ================  ================
+enable                    release 1.2       release 2.0
+========================  ================  ================
+window gates (four)       69.9 to 97.0      248.9 to 250.0
+link gates (two)          52.4, 56.8        224.3, 224.6
+row-buffer gates (two)    166.7, 194.9      325.9, 406.0
+tile-cost gate            110.9             224.7
+head gates                134.7 to 146.9    168.3, 170.0
+histogram gates           174.7 to 328.6    161.7 to 276.0
+macro gates, worst        52.4              161.7
+macro gates, mean         159.7             244.8
+engine root gate          151.1             122.6
+========================  ================  ================
+
+Release 1.2 has two gates on each register file (four head and six
+histogram gates), release 2.0 one. In ``shift`` every gate has more than
+9 ns of slack. The hold side of every gating check is within sign-off's hold
+figure, +9.4 ps at FF in ``signoff-13``. The worst macro gate gained 109 ps and the
+link gates, which end the chain step, about 170 ps, against a period 76 ps
+shorter. The root gate lost 28.5 ps.
