@@ -1164,3 +1164,44 @@ histogram gates), release 2.0 one. In ``shift`` every gate has more than
 figure, +9.4 ps at FF in ``signoff-13``. The worst macro gate gained 109 ps and the
 link gates, which end the chain step, about 170 ps, against a period 76 ps
 shorter. The root gate lost 28.5 ps.
+
+Macro gates and power
+~~~~~~~~~~~~~~~~~~~~~
+
+A gate that takes a superset stays open in some cycles in which its macro is
+not accessed, and the kit's views charge a macro's clock power on every
+edge that reaches its pin, enabled or not. A register file is also clocked
+on both pins whenever either port is used. Both cost power that release 1.2
+did not spend.
+
+Sign-off's power on the peak workload is 95.1 mW in ``signoff-13``, within
+the limit of 100 mW, against 80.0 mW for release 1.2 in ``signoff-12``. The
+specified SRAM power grows with the access rate from 41.5 to 45.3 mW. The
+rest is what the kit's views give the cells and macros, summed from each
+run's instance table by ``scripts/power_classes.py`` and by macro (mW):
+
+==============================  ===========  ===========
+power                           release 1.2  release 2.0
+==============================  ===========  ===========
+window banks (four)             3.5          5.8
+chain links (two)               3.0          4.8
+row buffers (two)               1.0          1.8
+tile-cost macro                 0.2          0.2
+hash heads (two)                1.8          2.0
+histograms (three)              6.6          10.7
+registers                       10.4         11.3
+clock tree buffers              4.4          5.1
+clock gates                     0.2          0.2
+logic                           7.3          7.8
+specified SRAM power            41.5         45.3
+total                           80.0         95.1
+==============================  ===========  ===========
+
+The macros' views give 25.3 mW where release 1.2's 16.2 mW at the clock
+ratio of 1.2 / 1.1 would give 17.7 mW, so the gates cost about 7.6 mW. The
+histograms take 3.5 mW of it, because their two clock pins are now clocked
+together. The window banks take 2.0 mW, the chain links 1.5 mW (3.6 mW in
+the estimate of :doc:`specification`) and the row buffers 0.7 mW for their
+supersets.
+The registers, the tree and the logic grew about as the clock did. Leakage
+rose from 1.89 to 1.91 mW with the larger SLVT share.
