@@ -990,6 +990,8 @@ signoff-7   eco-2, sign-off              2.10%       1.06%       1.41%
 signoff-7   eco-2, own ``signoff-ir``    1.50%       1.92%       1.44%
 signoff-9   eco-3, sign-off              2.04%       1.15%       1.33%
 signoff-10  eco-3, own ``signoff-ir``    1.34%       2.17%       1.53%
+signoff-13  2.0, sign-off                1.32%       1.14%       1.09%
+signoff-13  2.0, own ``signoff-ir``      0.98%       2.13%       1.18%
 ==========  ===========================  ==========  ==========  ==========
 
 In ``signoff-5`` the worst drops were at the histogram column, then on the
