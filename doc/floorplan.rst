@@ -1081,9 +1081,9 @@ bounded at 25 ps, the sink slew held to 60 ps at SS, the root gate under the
 ``eng_clk`` pin and each macro gate beside its macro as an ICGx8DC. No useful
 skew is used, because the flow has none, so every sink of a tree is balanced
 to one arrival. A register file now has one gate, whose net feeds both its
-``rclk`` and ``wclk``, so 14 macro gates clock the 19 macro clock pins, and
-the block has 153 gates: release 1.2's 157, less the five second gates of
-the register files, and one for the ``CONFIG`` bank.
+``rclk`` and ``wclk``, so 14 macro gates clock the 19 macro clock pins. The
+block has 153 gates, which are release 1.2's 157 less the five second gates
+of the register files, and one more for the ``CONFIG`` bank.
 
 The layout flow's own report of each branch (``build/eco/trees.txt``,
 extracted wires, ps) on the ``signoff-13`` layout, beside release 1.1's

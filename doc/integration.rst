@@ -556,7 +556,7 @@ What you take again
 =======================  ================================================================
 view                     what changed
 =======================  ================================================================
-GDS, netlist, SPEF       new on every layer: new cells, placement, trees and wires
+GDS, netlist, SPEF       new cells, placement, trees and wires on every layer
 timing models            eight again, one for each mode at SS and at FF, at 1.2 GHz
 hand-off SDCs            ``eng_clk`` at 833 ps, ``pix_*`` at 335 ps and ``tok_*`` at
                          417 ps, new reference pins for the port budgets, and the bounds

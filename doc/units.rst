@@ -42,13 +42,13 @@ of these modules, in ``rtl/lib``.
 module                 contents
 =====================  =================================================================
 ``sram_256x128``       ``fakeram_256x128`` with a BIST multiplexer and a clock gate
-                       that opens on ``clk_on`` or ``bist_sel``; the chip enable goes
-                       to the macro's own pin
+                       that opens on ``clk_on`` or ``bist_sel``, while the chip
+                       enable goes to the macro's own pin
 ``sram_64x256``        ``fakeram7_64x256``, wrapped as ``sram_256x128``
 ``regfile_128x64``     ``fakeregfile_128x64`` (one read, one masked write port) with a
                        BIST multiplexer and one clock gate for both ports, open on
-                       ``rclk_on``, ``wclk_on`` or ``bist_sel``; the read and write
-                       enables go to the macro's own pins
+                       ``rclk_on``, ``wclk_on`` or ``bist_sel``, while the read and
+                       write enables go to the macro's own pins
 ``clock_gate``         the kit's integrated clock gate (ICGx4, LVT), test enable from
                        ``scan_en``
 ``sync_bit``           two-stage synchronizer, parameter ``RESET_VALUE``
@@ -128,9 +128,10 @@ insertion delay, and its enable comes from registers:
   the reset window and the ``port_request`` outputs of ``front_end`` and
   ``back_end``, so the clock runs in the cycle after each request
 * the reset window's own register
-* ``wake_request`` of ``engine_control``: a change of the start, BIST or
-  snapshot toggle, or ``drain``. These rise straight from their
-  synchronizers, and no register can know them a cycle ahead.
+* ``wake_request`` of ``engine_control``, which is 1 on a change of the
+  start, BIST or snapshot toggle and while ``drain`` is 1. These rise
+  straight from their synchronizers, and no register can know them a cycle
+  ahead.
 
 The request receivers of ``engine_control``, the reset synchronizer, the
 reset-window counter and the stream port registers of ``pixel_input`` and
