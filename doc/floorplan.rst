@@ -18,6 +18,10 @@ earlier run. The scripts place the macros, regions, straps and bump feed
 points relative to the outline, and read the pins from
 ``constraints/pins.txt``, a table written from release 1.0's layout.
 
+Release 2.0, the 1.2 GHz speed grade, keeps this floorplan and is laid out
+again at ``eng_clk`` 833 ps. What it changes, and its own figures, are in
+`Release 2.0`_ at the end.
+
 Area and outline
 ----------------
 
@@ -290,6 +294,9 @@ beside the AHB decode, 3 of band group 26 beside the start bank and 3 of
 switched group 11 beside the cache comparison. The floorplan, the rows and
 every cell's place are unchanged. ``build/eco1/final/eco1_report.txt`` lists
 the cells used and those left in each group.
+
+*Release 2.0*: each group holds five more cells, which the ECO of release
+1.2 lacked (see `Spare groups`_).
 
 Pins
 ----
@@ -983,6 +990,8 @@ signoff-7   eco-2, sign-off              2.10%       1.06%       1.41%
 signoff-7   eco-2, own ``signoff-ir``    1.50%       1.92%       1.44%
 signoff-9   eco-3, sign-off              2.04%       1.15%       1.33%
 signoff-10  eco-3, own ``signoff-ir``    1.34%       2.17%       1.53%
+signoff-13  2.0, sign-off                1.32%       1.14%       1.09%
+signoff-13  2.0, own ``signoff-ir``      0.98%       2.13%       1.18%
 ==========  ===========================  ==========  ==========  ==========
 
 In ``signoff-5`` the worst drops were at the histogram column, then on the
@@ -993,3 +1002,208 @@ Macro placement and Power grid) fixed both. The worst ``VDD_SW`` drop is now
 at the tile-cost macro in the north-east corner, which has no ``VDD_SW``
 bump within 50 um, and the worst ``VDD_AO`` drop at the east ring stage,
 almost 90 um from the nearest ``VDD_AO`` bump.
+
+Release 2.0
+-----------
+
+Release 2.0 runs ``eng_clk`` at 833 ps and is laid out again on every layer
+by the same scripts. The die and core, the rows, the always-on band and
+island, the macro places and orientations, the pins and their order, the
+bumps and the straps on M8 and M9 are those of release 1.2, and no macro
+moved. The abstract LEF is byte for byte release 1.2's (sha256
+``070a905f...``), and ``make footprint-check`` holds every build to the
+summary of release 1.2 in ``runs/footprint_release_1_2.txt``. On the
+``signoff-13`` layout it found no difference, the rails below M8 included.
+The figures of this part are those of the layout that sign-off judged in run
+``signoff-13``. A figure from one of the project's own scripts names the make
+target that was run on that layout.
+
+Cells and utilization
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL holds release 1.2's ``CONFIG`` bit and its two copies as ordinary
+scan flops, the registered clock enables of the macro gates and the root
+gate, and one gate for both ports of each register file.
+
+=============================  ========================  ========================
+figure                         release 1.2               release 2.0
+=============================  ========================  ========================
+cells placed                   64,523                    65,185
+clock gates                    157                       153
+spare cells                    336, 36.3 um²             476, 54.3 um²
+cell area                      9,823.4 um²               9,898.0 um²
+utilization                    51.5%                     51.6%
+SLVT share (limit 32%)         8.7%                      11.7% (7,596 cells)
+=============================  ========================  ========================
+
+Release 1.2's figures are those of ``signoff-12``. Release 2.0's come from
+``make signoff-layout`` on the ``signoff-13`` layout, except the spare cells,
+which ``build/final/spares.txt`` lists. The utilization counts cells, taps
+and macros over the core, without fillers, against 52% within one point.
+
+Spare groups
+~~~~~~~~~~~~
+
+The flow places 28 groups again, 24 over the switched area and 4 in the
+band, by the rule of `Spare cells`_, and each group gained five cells
+(``flow/spares.tcl``):
+
+========================  ======  ================================================
+cell                      count   use in a fix
+========================  ======  ================================================
+INVx2                     2       inversion, or a buffer with the other
+NAND2x1, NOR2x1           2, 2    a term added to or taken from a condition
+AND2x2, OR2x2             1, 1    a term of true polarity without an inverter (new)
+AOI22x1, OAI22x1          1 each  a wider condition
+AO22x1                    2       a two-way select, or an AND with one pair tied
+                                  low (one new)
+BUFx2                     1       a long net split, or a little hold delay
+DFFHQNx1                  2       one cycle of delay, or a one-bit register (one
+                                  new)
+TIEHIx1                   1       a constant 1 (new)
+TIELOx1                   1       ties every input of the group low
+========================  ======  ================================================
+
+The ECO of release 1.2 (``runs/eco1-1.rst``) lacked exactly these cells. It
+built ``CONFIG`` with its decode, hold, reset and read-back from band group
+25, which had no AND2, OR2 or constant 1, so an AND of two terms took an
+AO22 with one pair tied low, and the group used 10 of its 11 gates and its
+only flop. The start copy and the engine's copy each took the flop of
+another group. The 28 groups hold 476 cells of 54.3 um², which the
+utilization above counts. The gates and ties are kept by every later stage,
+the 56 flops are left free with their clocks tied low, and none is used.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built as in release 1.1 (see `Clocks`_): LVT buffers, skew
+bounded at 25 ps, the sink slew held to 60 ps at SS, the root gate under the
+``eng_clk`` pin and each macro gate beside its macro as an ICGx8DC. No useful
+skew is used, because the flow has none, so every sink of a tree is balanced
+to one arrival. A register file now has one gate, whose net feeds both its
+``rclk`` and ``wclk``, so 14 macro gates clock the 19 macro clock pins. The
+block has 153 gates, which are release 1.2's 157 less the five second gates
+of the register files, and one more for the ``CONFIG`` bank.
+
+The layout flow's own report of each branch (``build/eco/trees.txt``,
+extracted wires, ps) on the ``signoff-13`` layout, beside release 1.1's
+``eco-6``:
+
+==================================  =============================  =============================
+figure                              release 1.1 (``eco-6``)        release 2.0
+==================================  =============================  =============================
+register arrival at SS, latest      359.4 to 387.5 (mean 377.5)    394.2 to 424.8 (mean 412.3)
+skew at SS                          28.1                           30.6
+register arrival at FF, earliest    182.8 to 204.9 (mean 195.5)    204.7 to 221.3 (mean 213.5)
+macro clock pins, mean at SS        376.2                          414.4 (406.6 to 423.0)
+free-running branch, SS             379.0 (415 pins), skew 12.3    420.1 (416 pins), skew 11.7
+root-gated registers, SS            375.8 (2,905 pins), skew 16.1  411.7 (2,908 pins), skew 15.6
+search group, SS                    379.0 (2,233 pins), skew 13.2  412.5 (2,236 pins), skew 15.1
+==================================  =============================  =============================
+
+The insertion delay is about 35 ps longer than in release 1.1, and the
+skew over all registers 2.5 ps larger. The longer delay costs the port
+paths nothing, because their budgets count from the mean arrival at the
+registers, and only a port register's offset from that mean moves its
+budget, which the port-skew limit of 41.7 ps bounds (45.5 ps at 909 ps).
+The root gate's check loses the whole delay (see `Clock-gating checks`_).
+
+Clock-pin slew
+~~~~~~~~~~~~~~
+
+Sign-off limits the slew at every register and macro clock pin to 60 ps at
+the typical corner, and the tree is built to meet that limit at SS, where
+the tree builder holds the sink slew to 60 ps. ``make signoff-layout`` reads
+the slew at every pin of both trees on the ``signoff-13`` layout in each
+mode at each corner. The four modes read the same figures. Worst slew in
+ps:
+
+==========================  ==========  ==========  ==========  =========================
+pins                        SS          TT          FF          release 1.2, SS / TT / FF
+==========================  ==========  ==========  ==========  =========================
+``eng_clk`` register pins   53.6        37.5        30.6        53.6 / 37.4 / 29.9
+``eng_clk`` macro pins      38.8        27.7        22.0        34.7 / 23.9 / 18.3
+``fab_clk`` register pins   31.3        23.2        19.4        34.3 / 25.9 / 21.4
+other tree pins             91.1        81.1        78.3        106.8 / 96.2 / 93.4
+==========================  ==========  ==========  ==========  =========================
+
+The worst register pin at SS is a ``cross_color_search`` register
+(``g_coefficient[2].g_candidate[1].low_s6[1]``). The other tree pins are
+held to the kit's own limit (320 ps), not to 60 ps, and the worst of them is
+the clock input of the predictor gate, which feeds 839 registers. Release
+1.2's figures are those of ``make signoff-scripts-eco1`` in run
+``signoff-12``.
+
+Clock-gating checks
+~~~~~~~~~~~~~~~~~~~
+
+A gate's enable is timed against the edge that it passes, with the kit
+gate's setup and hold, in every mode. Each macro gate now takes a registered
+superset of its macro's enable (:doc:`units`), and the root gate's enable
+comes from ``engine_hold`` and the few terms that must rise straight from a
+synchronizer. ``make timing-classes`` gives the setup slack of each gate's
+enable at SS in ``func`` on the ``signoff-13`` layout and on release 1.2's
+layout at its own 909 ps (slack in ps). ``off`` and ``bist`` read the same
+within 1 ps.
+
+========================  ================  ================
+enable                    release 1.2       release 2.0
+========================  ================  ================
+window gates (four)       69.9 to 97.0      248.9 to 250.0
+link gates (two)          52.4, 56.8        224.3, 224.6
+row-buffer gates (two)    166.7, 194.9      325.9, 406.0
+tile-cost gate            110.9             224.7
+head gates                134.7 to 146.9    168.3, 170.0
+histogram gates           174.7 to 328.6    161.7 to 276.0
+macro gates, worst        52.4              161.7
+macro gates, mean         159.7             244.8
+engine root gate          151.1             122.6
+========================  ================  ================
+
+Release 1.2 has two gates on each register file (four head and six
+histogram gates), release 2.0 one. In ``shift`` every gate has more than
+9 ns of slack. The hold side of every gating check is within sign-off's hold
+figure, +9.4 ps at FF in ``signoff-13``. The worst macro gate gained 109 ps and the
+link gates, which end the chain step, about 170 ps, against a period 76 ps
+shorter. The root gate lost 28.5 ps.
+
+Macro gates and power
+~~~~~~~~~~~~~~~~~~~~~
+
+A gate that takes a superset stays open in some cycles in which its macro is
+not accessed, and the kit's views charge a macro's clock power on every
+edge that reaches its pin, enabled or not. A register file is also clocked
+on both pins whenever either port is used. Both cost power that release 1.2
+did not spend.
+
+Sign-off's power on the peak workload is 95.1 mW in ``signoff-13``, within
+the limit of 100 mW, against 80.0 mW for release 1.2 in ``signoff-12``. The
+specified SRAM power grows with the access rate from 41.5 to 45.3 mW. The
+rest is what the kit's views give the cells and macros, summed from each
+run's instance table by ``scripts/power_classes.py`` and by macro (mW):
+
+==============================  ===========  ===========
+power                           release 1.2  release 2.0
+==============================  ===========  ===========
+window banks (four)             3.5          5.8
+chain links (two)               3.0          4.8
+row buffers (two)               1.0          1.8
+tile-cost macro                 0.2          0.2
+hash heads (two)                1.8          2.0
+histograms (three)              6.6          10.7
+registers                       10.4         11.3
+clock tree buffers              4.4          5.1
+clock gates                     0.2          0.2
+logic                           7.3          7.8
+specified SRAM power            41.5         45.3
+total                           80.0         95.1
+==============================  ===========  ===========
+
+The macros' views give 25.3 mW where release 1.2's 16.2 mW at the clock
+ratio of 1.2 / 1.1 would give 17.7 mW, so the gates cost about 7.6 mW. The
+histograms take 3.5 mW of it, because their two clock pins are now clocked
+together. The window banks take 2.0 mW, the chain links 1.5 mW (3.6 mW in
+the estimate of :doc:`specification`) and the row buffers 0.7 mW for their
+supersets.
+The registers, the tree and the logic grew about as the clock did. Leakage
+rose from 1.89 to 1.91 mW with the larger SLVT share.
