@@ -180,20 +180,17 @@ them with the table of drops per bump (``build/views/ir/drops.txt``), and
 ``scripts/ir_map.py``.
 
 The maps give the macros their specified power at 1.2 GHz (45.3 mW in all)
-and the cells 23.2 mW from the peak run, 68.6 mW at 1.0 times. Note that the
-peak run behind the maps clocked ``eng_clk`` at 909 ps, because ``make
-views`` does not pass the speed grade's period to the testbench, so the
-cells' power is that of 1.1 GHz, about 2 mW low. Sign-off's own IR check runs
-the peak workload at 833 ps and adds the specified macro power to what the
-macros' Liberty views give them, so it analyses 95.1 mW and reads more drop.
+and the cells 24.9 mW from the peak run at 833 ps, 70.2 mW at 1.0 times.
+Sign-off's own IR check adds the specified macro power to what the macros'
+Liberty views give them, so it analyses 95.1 mW and reads more drop.
 It is the figure that is judged, against 2.4% at 1.0 times:
 
 ==========  ==========================  ==========================  ===========================
 rail        these maps, 1.25 times      ``signoff-13``, 1.0 times   release 1.2 (``signoff-12``)
 ==========  ==========================  ==========================  ===========================
-``VDD_SW``  1.28% at (190.1, 148.8) um  1.32% at (266.3, 135.3) um  1.02%
+``VDD_SW``  1.34% at (190.1, 148.8) um  1.32% at (266.3, 135.3) um  1.02%
 ``VDD_AO``  1.45% at (308.3, 29.4) um   1.14% at (308.3, 29.4) um   1.13%
-``VSS``     1.35% at (226.4, 152.8) um  1.09% at (226.5, 152.8) um  0.89%
+``VSS``     1.42% at (226.4, 152.8) um  1.09% at (226.5, 152.8) um  0.89%
 ==========  ==========================  ==========================  ===========================
 
 .. image:: ir_VDD_SW.png
@@ -622,10 +619,25 @@ and 2.19 mW for each register file, 45.3 mW in all, and :doc:`floorplan`
 with its rail up still closes its register gates eight cycles after the
 reset asserts.
 
-The power of the other states was not measured on this layout. ``make
-power-figures`` stopped on its photo run, which clocked ``eng_clk`` at
-909 ps while the step counts the toggles of an 833 ps clock, so the table in
-`Power-up and power-down`_ still gives release 1.1's figures.
+``make power-figures`` on the ``signoff-13`` layout gives the power of the
+other states, at the typical corner on the routed netlist with the 45.3 mW
+of specified SRAM power included, and ``make power-release`` sets them beside
+release 1.2's (``build/power/releases.csv``):
+
+========================================  ===============  ===============
+state                                     release 1.2      release 2.0
+========================================  ===============  ===============
+peak workload                             80.2 mW          95.3 mW
+photo workload                            77.6 mW          93.0 mW
+idle, powered, no image                   45.3 mW          49.2 mW
+isolated and held in reset, rail up       45.3 mW          49.2 mW
+always-on rail, engine off                1.03 mW          1.07 mW
+========================================  ===============  ===============
+
+Release 1.2's photo figure includes the cache-off image that its bench adds
+to that run, and release 2.0's bench runs it too. The idle and held power
+rise with the specified SRAM power, which is taken at every cycle (41.5 to
+45.3 mW).
 
 Sign-off's static IR drop is within 2.4% on every rail (`IR maps`_ gives the
 figures and the maps of this layout). ``make signoff-ir`` on the
