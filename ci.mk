@@ -16,7 +16,7 @@ CI_PLACED_DEF       = $(BUILD)/place/place.def
 CI_PLACED_NETLIST   = $(BUILD)/place/place.v
 
 # Declare only the steps of this file, so that a step whose include is missing fails with no rule to make it
-.PHONY: ci ci-model ci-units ci-function ci-place ci-equiv ci-early ci-floorplan ci-floorplan-faults
+.PHONY: ci ci-model ci-units ci-function ci-erratum ci-place ci-equiv ci-early ci-floorplan ci-floorplan-faults
 
 # Hold the layout tool to the CI thread count
 ci-place ci-equiv ci-early ci-floorplan ci-floorplan-faults: PNR_THREADS = $(CI_JOBS)
@@ -86,6 +86,10 @@ endef
 ci-function:
 	$(call ci_logged,function,$(CI_SIGNOFF) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function)
 	$(call ci_verdict,function)
+
+# Stream-error test of the project's own, on the RTL
+ci-erratum:
+	@$(MAKE) --no-print-directory signoff-erratum
 
 # Flow through placement, and the placed design's constraints, macros and supplies
 ci-place: place
