@@ -23,7 +23,7 @@ FAULT_STEPS       = fault-scan-chain fault-scan-config fault-scan-isolation faul
                     fault-views fault-views-cover fault-views-related fault-views-arc handoff-sdc-fault pin-table-fault \
                     exceptions-fault fault-irmap netsim-faults fault-ports fault-ports-wake \
                     fault-ports-hold fault-netsim-ports fault-codes fault-footprint fault-footprint-abstract \
-                    power-figures-faults power-release-fault fault-lockstep fault-erratum
+                    power-figures-faults power-release-fault fault-lockstep fault-lockstep-reference fault-erratum
 
 # Declare only the steps of this file
 # A step that names no rule, because its include is missing, must then fail with no rule to make it. Declared phony

@@ -1,10 +1,10 @@
-.. Written by make gate-table from commit f22ea00, with the +test=peak and +test=photo runs
+.. Written by make gate-table from commit e20bd80, with the +test=peak and +test=photo runs
 .. of tb/match_engine_tb.sv (seed 1) on the RTL. Edit scripts/gate_table.py rather than this file.
 
 Clock gates
 ===========
 
-The block has 157 clock gates, each an instance of ``clock_gate``, which holds
+The block has 153 clock gates, each an instance of ``clock_gate``, which holds
 the kit's integrated clock gate with ``scan_en`` as its test enable. The tables
 below give, for every gate, the clock that it takes, the registers or macro
 clock pin that it drives, its enable as written in the RTL, and the share of
@@ -24,10 +24,10 @@ so its share of the free-running clock is the product of the shares along its
 chain.
 
 The root gate passed 99.5 % of the ``eng_clk`` edges on the peak workload and
-99.8 % on the photo workload. With the engine powered, out of reset and without
+99.9 % on the photo workload. With the engine powered, out of reset and without
 an image, it passed 0 of 2,000 edges, and no gate passed an edge in those
-cycles. The 19 macro clock pins received 4.80 edges per ``eng_clk`` cycle
-between them on the peak workload and 4.32 on the photo workload.
+cycles. The 14 macro clock pins received 5.36 edges per ``eng_clk`` cycle
+between them on the peak workload and 5.32 on the photo workload.
 
 Root gate
 ---------
@@ -48,10 +48,10 @@ the reset window counter and the stream port registers.
      - open on photo
    * - ``u_core.u_engine_gate`` in ``core``
      - ``eng_clk``
-     - 2,905 registers and 57 gates
-     - ``engine_enable = control_clock_request || bist_clock_request || front_clock_request || search_clock_request || back_clock_request || reset_window``
+     - 2,908 registers and 52 gates
+     - ``engine_enable = engine_hold || window_open || wake_request``
      - 99.5 %
-     - 99.8 %
+     - 99.9 %
 
 Macro gates
 -----------
@@ -73,117 +73,87 @@ accesses included. These gates have no reset term.
    * - ``u_core.u_cost.u_macro_gate`` in ``sram_64x256``
      - ``u_core.u_engine_gate``
      - pin ``clk`` of ``u_macro`` (fakeram7_64x256)
-     - ``macro_ce = bist_sel ? bist_ce : ce``
+     - ``gate_enable = clk_on || bist_sel``
      - 3.3 %
      - 3.4 %
-   * - ``u_core.u_head0.u_read_gate`` in ``regfile_128x64``
+   * - ``u_core.u_head0.u_macro_gate`` in ``regfile_128x64``
      - ``u_core.u_engine_gate``
-     - pin ``rclk`` of ``u_macro`` (fakeregfile_128x64)
-     - ``macro_ren = bist_sel ? bist_ren : ren``
-     - 12.8 %
-     - 14.7 %
-   * - ``u_core.u_head0.u_write_gate`` in ``regfile_128x64``
-     - ``u_core.u_engine_gate``
-     - pin ``wclk`` of ``u_macro`` (fakeregfile_128x64)
-     - ``macro_wen = bist_sel ? bist_wen : wen``
+     - pin ``rclk`` of ``u_macro`` (fakeregfile_128x64) and pin ``wclk`` of ``u_macro`` (fakeregfile_128x64)
+     - ``macro_enable = rclk_on || wclk_on || bist_sel``
      - 13.6 %
      - 15.2 %
-   * - ``u_core.u_head1.u_read_gate`` in ``regfile_128x64``
+   * - ``u_core.u_head1.u_macro_gate`` in ``regfile_128x64``
      - ``u_core.u_engine_gate``
-     - pin ``rclk`` of ``u_macro`` (fakeregfile_128x64)
-     - ``macro_ren = bist_sel ? bist_ren : ren``
-     - 12.5 %
-     - 12.1 %
-   * - ``u_core.u_head1.u_write_gate`` in ``regfile_128x64``
-     - ``u_core.u_engine_gate``
-     - pin ``wclk`` of ``u_macro`` (fakeregfile_128x64)
-     - ``macro_wen = bist_sel ? bist_wen : wen``
+     - pin ``rclk`` of ``u_macro`` (fakeregfile_128x64) and pin ``wclk`` of ``u_macro`` (fakeregfile_128x64)
+     - ``macro_enable = rclk_on || wclk_on || bist_sel``
      - 13.3 %
      - 12.5 %
-   * - ``u_core.u_hist0.u_read_gate`` in ``regfile_128x64``
+   * - ``u_core.u_hist0.u_macro_gate`` in ``regfile_128x64``
      - ``u_core.u_engine_gate``
-     - pin ``rclk`` of ``u_macro`` (fakeregfile_128x64)
-     - ``macro_ren = bist_sel ? bist_ren : ren``
-     - 27.4 %
-     - 25.3 %
-   * - ``u_core.u_hist0.u_write_gate`` in ``regfile_128x64``
+     - pin ``rclk`` of ``u_macro`` (fakeregfile_128x64) and pin ``wclk`` of ``u_macro`` (fakeregfile_128x64)
+     - ``macro_enable = rclk_on || wclk_on || bist_sel``
+     - 41.6 %
+     - 46.3 %
+   * - ``u_core.u_hist1.u_macro_gate`` in ``regfile_128x64``
      - ``u_core.u_engine_gate``
-     - pin ``wclk`` of ``u_macro`` (fakeregfile_128x64)
-     - ``macro_wen = bist_sel ? bist_wen : wen``
-     - 26.0 %
-     - 24.5 %
-   * - ``u_core.u_hist1.u_read_gate`` in ``regfile_128x64``
+     - pin ``rclk`` of ``u_macro`` (fakeregfile_128x64) and pin ``wclk`` of ``u_macro`` (fakeregfile_128x64)
+     - ``macro_enable = rclk_on || wclk_on || bist_sel``
+     - 58.9 %
+     - 44.8 %
+   * - ``u_core.u_hist2.u_macro_gate`` in ``regfile_128x64``
      - ``u_core.u_engine_gate``
-     - pin ``rclk`` of ``u_macro`` (fakeregfile_128x64)
-     - ``macro_ren = bist_sel ? bist_ren : ren``
-     - 40.1 %
-     - 24.1 %
-   * - ``u_core.u_hist1.u_write_gate`` in ``regfile_128x64``
-     - ``u_core.u_engine_gate``
-     - pin ``wclk`` of ``u_macro`` (fakeregfile_128x64)
-     - ``macro_wen = bist_sel ? bist_wen : wen``
-     - 38.5 %
-     - 23.3 %
-   * - ``u_core.u_hist2.u_read_gate`` in ``regfile_128x64``
-     - ``u_core.u_engine_gate``
-     - pin ``rclk`` of ``u_macro`` (fakeregfile_128x64)
-     - ``macro_ren = bist_sel ? bist_ren : ren``
-     - 40.3 %
-     - 24.1 %
-   * - ``u_core.u_hist2.u_write_gate`` in ``regfile_128x64``
-     - ``u_core.u_engine_gate``
-     - pin ``wclk`` of ``u_macro`` (fakeregfile_128x64)
-     - ``macro_wen = bist_sel ? bist_wen : wen``
-     - 38.8 %
-     - 23.3 %
+     - pin ``rclk`` of ``u_macro`` (fakeregfile_128x64) and pin ``wclk`` of ``u_macro`` (fakeregfile_128x64)
+     - ``macro_enable = rclk_on || wclk_on || bist_sel``
+     - 60.0 %
+     - 45.0 %
    * - ``u_core.u_link0.u_macro_gate`` in ``sram_256x128``
      - ``u_core.u_engine_gate``
      - pin ``clk`` of ``u_macro`` (fakeram_256x128)
-     - ``macro_ce = bist_sel ? bist_ce : ce``
-     - 67.5 %
-     - 55.9 %
+     - ``gate_enable = clk_on || bist_sel``
+     - 69.1 %
+     - 69.2 %
    * - ``u_core.u_link1.u_macro_gate`` in ``sram_256x128``
      - ``u_core.u_engine_gate``
      - pin ``clk`` of ``u_macro`` (fakeram_256x128)
-     - ``macro_ce = bist_sel ? bist_ce : ce``
-     - 25.1 %
-     - 45.2 %
+     - ``gate_enable = clk_on || bist_sel``
+     - 69.1 %
+     - 69.2 %
    * - ``u_core.u_rowbuf0.u_macro_gate`` in ``sram_256x128``
      - ``u_core.u_engine_gate``
      - pin ``clk`` of ``u_macro`` (fakeram_256x128)
-     - ``macro_ce = bist_sel ? bist_ce : ce``
-     - 0.4 %
-     - 13.5 %
+     - ``gate_enable = clk_on || bist_sel``
+     - 1.7 %
+     - 24.9 %
    * - ``u_core.u_rowbuf1.u_macro_gate`` in ``sram_256x128``
      - ``u_core.u_engine_gate``
      - pin ``clk`` of ``u_macro`` (fakeram_256x128)
-     - ``macro_ce = bist_sel ? bist_ce : ce``
-     - 25.2 %
-     - 13.5 %
+     - ``gate_enable = clk_on || bist_sel``
+     - 46.3 %
+     - 24.8 %
    * - ``u_core.u_window0.u_macro_gate`` in ``sram_256x128``
      - ``u_core.u_engine_gate``
      - pin ``clk`` of ``u_macro`` (fakeram_256x128)
-     - ``macro_ce = bist_sel ? bist_ce : ce``
-     - 25.2 %
-     - 25.9 %
+     - ``gate_enable = clk_on || bist_sel``
+     - 40.4 %
+     - 44.3 %
    * - ``u_core.u_window1.u_macro_gate`` in ``sram_256x128``
      - ``u_core.u_engine_gate``
      - pin ``clk`` of ``u_macro`` (fakeram_256x128)
-     - ``macro_ce = bist_sel ? bist_ce : ce``
-     - 25.2 %
-     - 25.8 %
+     - ``gate_enable = clk_on || bist_sel``
+     - 40.4 %
+     - 44.3 %
    * - ``u_core.u_window2.u_macro_gate`` in ``sram_256x128``
      - ``u_core.u_engine_gate``
      - pin ``clk`` of ``u_macro`` (fakeram_256x128)
-     - ``macro_ce = bist_sel ? bist_ce : ce``
-     - 23.8 %
-     - 25.4 %
+     - ``gate_enable = clk_on || bist_sel``
+     - 40.4 %
+     - 44.3 %
    * - ``u_core.u_window3.u_macro_gate`` in ``sram_256x128``
      - ``u_core.u_engine_gate``
      - pin ``clk`` of ``u_macro`` (fakeram_256x128)
-     - ``macro_ce = bist_sel ? bist_ce : ce``
-     - 23.7 %
-     - 25.5 %
+     - ``gate_enable = clk_on || bist_sel``
+     - 40.4 %
+     - 44.3 %
 
 Unit gates
 ----------
@@ -206,13 +176,13 @@ they work.
      - 461 registers and 14 gates
      - ``finishing || scratch_active || reset_window``
      - 4.8 %
-     - 2.6 %
+     - 1.9 %
    * - ``u_core.u_front_end.u_analysis_gate`` in ``front_end``
      - ``u_core.u_engine_gate``
      - 513 registers and 41 gates
      - ``analysis_pass || reset_window``
      - 25.9 %
-     - 27.5 %
+     - 27.8 %
    * - ``u_core.u_mbist.u_controller_gate`` in ``mbist``
      - ``u_core.u_engine_gate``
      - 140 registers
@@ -221,10 +191,10 @@ they work.
      - 0 %
    * - ``u_core.u_search.u_search_gate`` in ``search``
      - ``u_core.u_engine_gate``
-     - 2,233 registers and 40 gates
+     - 2,236 registers and 40 gates
      - ``awake || reset_window``
-     - 70.0 %
-     - 69.8 %
+     - 69.9 %
+     - 70.4 %
 
 Register banks
 --------------
@@ -289,7 +259,7 @@ needs no hold multiplexer.
      - 32 registers
      - ``sent_counted || image_start || reset_window``
      - 25.9 %
-     - 24.3 %
+     - 24.5 %
    * - ``u_core.u_back_end.u_token_emitter.u_sum_gate`` in ``token_emitter``
      - ``u_core.u_engine_gate``
      - 14 registers
@@ -307,10 +277,10 @@ needs no hold multiplexer.
      - 32 registers
      - ``image_start || match_pass || reset_window``
      - 69.3 %
-     - 70.3 %
+     - 70.7 %
    * - ``u_core.u_engine_control.u_size_gate`` in ``engine_control``
      - ``u_core.u_engine_gate``
-     - 32 registers
+     - 33 registers
      - ``start_change || reset_window``
      - < 0.1 %
      - < 0.1 %
@@ -331,7 +301,7 @@ needs no hold multiplexer.
      - 54 registers
      - ``accumulate_s8 || reset_window``
      - 97.4 %
-     - 97.4 %
+     - 97.5 %
    * - ``u_core.u_front_end.u_pixel_input.u_final_gate`` in ``pixel_input``
      - ``u_core.u_engine_gate``
      - 13 registers
@@ -349,13 +319,13 @@ needs no hold multiplexer.
      - 839 registers
      - ``valid_stage[2] || valid_stage[3] || reset_window``
      - 69.4 %
-     - 71.5 %
+     - 72.2 %
    * - ``u_core.u_front_end.u_row_buffer.g_assembly[0:2].u_lane_gate`` in ``row_buffer``, 3 gates
      - ``u_core.u_engine_gate``
      - 32 registers per gate
      - ``(issue && lane == 2'(i)) || reset_window``
      - 12.6 %
-     - 13.4 %
+     - 13.5 %
    * - ``u_core.u_front_end.u_row_buffer.u_first_gate`` in ``row_buffer``
      - ``u_core.u_engine_gate``
      - 32 registers
@@ -367,19 +337,19 @@ needs no hold multiplexer.
      - 96 registers
      - ``(valid_s1 && fresh) || reset_window``
      - 13.0 %
-     - 13.6 %
+     - 13.8 %
    * - ``u_core.u_front_end.u_row_buffer.u_issue_gate`` in ``row_buffer``
      - ``u_core.u_engine_gate``
      - 32 registers
      - ``issue || reset_window``
      - 50.5 %
-     - 53.6 %
+     - 54.2 %
    * - ``u_core.u_front_end.u_row_buffer.u_window_gate`` in ``row_buffer``
      - ``u_core.u_engine_gate``
      - 160 registers
      - ``valid_s1 || reset_window``
      - 50.5 %
-     - 53.6 %
+     - 54.2 %
    * - ``u_core.u_front_end.u_tile_analysis.g_last_gate[0:1].u_gate`` in ``tile_analysis``, 2 gates
      - ``u_core.u_front_end.u_analysis_gate``
      - 78 to 182 registers per gate
@@ -397,7 +367,7 @@ needs no hold multiplexer.
      - 126 registers
      - ``accumulate_s6 || reset_window``
      - 97.4 %
-     - 97.4 %
+     - 97.5 %
    * - ``u_core.u_front_end.u_tile_select.g_entry[0:31].u_entry_gate`` in ``tile_select``, 32 gates
      - ``u_core.u_front_end.u_analysis_gate``
      - 28 registers per gate
@@ -427,7 +397,7 @@ needs no hold multiplexer.
      - 32 registers
      - ``counted_chain != 2'd0 || restart || reset_window``
      - 97.1 %
-     - 95.6 %
+     - 95.7 %
    * - ``u_core.u_search.u_command_output.g_word[0:1].u_word_gate`` in ``command_output``, 2 gates
      - ``u_core.u_search.u_search_gate``
      - 128 registers per gate
@@ -443,7 +413,7 @@ needs no hold multiplexer.
    * - ``u_core.u_search.u_hash_insert.g_hash[0:15].u_hash_gate`` in ``hash_insert``, 16 gates
      - ``u_core.u_search.u_search_gate``
      - 14 registers per gate
-     - ``(in_valid && (previous || ending)) || reset_window``
+     - ``hash_load[k]``
      - 2.3 %
      - 2.4 %
    * - ``u_core.u_search.u_hash_insert.u_group_gate`` in ``hash_insert``
@@ -451,43 +421,43 @@ needs no hold multiplexer.
      - 9 registers
      - ``read_valid || reset_window``
      - 36.1 %
-     - 38.4 %
+     - 38.5 %
    * - ``u_core.u_search.u_hash_insert.u_insert_gate`` in ``hash_insert``
      - ``u_core.u_search.u_search_gate``
      - 14 registers
      - ``insert || image_start || reset_window``
      - 36.1 %
-     - 38.4 %
+     - 38.5 %
    * - ``u_core.u_search.u_hash_insert.u_inserted_gate`` in ``hash_insert``
      - ``u_core.u_search.u_search_gate``
      - 5 registers
      - ``read_valid || image_start || reset_window``
      - 36.1 %
-     - 38.4 %
+     - 38.5 %
    * - ``u_core.u_search.u_hash_insert.u_pending_gate`` in ``hash_insert``
      - ``u_core.u_search.u_search_gate``
      - 32 registers
      - ``in_valid || reset_window``
      - 36.1 %
-     - 38.4 %
+     - 38.5 %
    * - ``u_core.u_search.u_hash_insert.u_read_gate`` in ``hash_insert``
      - ``u_core.u_search.u_search_gate``
      - 20 registers
      - ``insert || reset_window``
      - 36.1 %
-     - 38.4 %
+     - 38.5 %
    * - ``u_core.u_search.u_land_gate`` in ``search``
      - ``u_core.u_search.u_search_gate``
      - 14 registers
      - ``in_valid || restart || reset_window``
      - 36.1 %
-     - 38.4 %
+     - 38.5 %
    * - ``u_core.u_search.u_last_gate`` in ``search``
      - ``u_core.u_search.u_search_gate``
      - 32 registers
      - ``in_valid || reset_window``
      - 36.1 %
-     - 38.4 %
+     - 38.5 %
    * - ``u_core.u_search.u_searched_gate`` in ``search``
      - ``u_core.u_search.u_search_gate``
      - 32 registers
@@ -511,7 +481,7 @@ needs no hold multiplexer.
      - 32 registers
      - ``counted_window || restart || reset_window``
      - 50.6 %
-     - 52.7 %
+     - 52.8 %
 
 AHB register banks
 ------------------
@@ -535,6 +505,12 @@ their register and stay open while the synchronized fabric reset is asserted.
      - ``control_write || (bist_done_event && bist_busy) || !rst_n``
      - < 0.1 %
      - < 0.1 %
+   * - ``u_aon.u_ahb_regs.u_config_gate`` in ``ahb_regs``
+     - ``fab_clk``
+     - 1 register
+     - ``config_write || !rst_n``
+     - 0 %
+     - < 0.1 %
    * - ``u_aon.u_ahb_regs.u_height_gate`` in ``ahb_regs``
      - ``fab_clk``
      - 21 registers
@@ -543,7 +519,7 @@ their register and stay open while the synchronized fabric reset is asserted.
      - < 0.1 %
    * - ``u_aon.u_ahb_regs.u_start_gate`` in ``ahb_regs``
      - ``fab_clk``
-     - 32 registers
+     - 33 registers
      - ``control_write || !rst_n``
      - < 0.1 %
      - < 0.1 %
