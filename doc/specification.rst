@@ -618,10 +618,14 @@ Engine root gate
     detector), the same edge at which release 1.0 first updated an engine
     register, so no cycle is added.
 
-    *Release 2.0*: the enable is registered nearer the gate. The gate
+    *Release 2.0*: the enable comes from a register, ``engine_hold``,
+    which holds the units' requests, the reset window and the stream ports'
+    next-cycle requests of the cycle before, so the gate stays open one cycle
+    longer than the requests. Beside it stay the request toggles' changes,
+    drain and the reset window, which can rise while the engine clock is off
+    and can't be registered without a synchronizer's first stage. The gate
     stands at the root of the tree, so its check loses the whole insertion
-    delay, and at 833 ps that leaves about 335 ps for the enable's
-    register, its four or five gates and the wire to the gate.
+    delay.
 
 Macro gates
     Nineteen gates, one on the clock of each 256 x 128 and 64 x 256 macro,
@@ -633,16 +637,20 @@ Macro gates
     views, which charge clock power on every edge: a compiled SRAM that
     gates its own clock internally would show a much smaller gain here.
 
-    *Release 2.0*: each macro gate follows a registered superset of that
-    enable, BIST accesses included, and the exact enable stays on the
-    macro's own chip, read or write enable pin with its 50 ps setup. For the
-    chain links the superset is a lane walking or a link write pending, and
-    for the window banks an entry held in the queue or a read in flight.
-    The chain step (link read data, lane request, arbitration, grant, the
-    link macro's chip enable) otherwise ends at the gate, whose enable setup
-    at SS is 85 to 97 ps, and keeps only about 417 ps of an 833 ps cycle.
-    The gates stay open somewhat longer as a result, about 3.6 mW more for
-    the two link gates on the peak workload.
+    *Release 2.0*: 14 gates, one for each macro. Each follows a registered
+    superset of its enables, BIST accesses included, and the exact enables
+    stay on the macro's own chip, read or write enable pins with their 50 ps
+    setup. For the chain links the superset is a lane walking or a link
+    write pending, and for the window banks an entry held in the queue or a
+    read in flight (:doc:`units` lists every superset). The chain step (link
+    read data, lane request, arbitration, grant, the link macro's chip
+    enable) otherwise ends at the gate, whose enable setup at SS is 85 to
+    97 ps, and keeps only about 417 ps of an 833 ps cycle. A register file's
+    read and write clocks share one gate again, because a head insertion
+    reads and writes the same word in one cycle and must read the old word,
+    which the macro model gives only when both ports see the same edge. The
+    gates stay open longer as a result, about 7.6 mW more than the clock
+    ratio alone on the peak workload (:doc:`floorplan`, Release 2.0).
 
 Unit gates
     The analysis datapath (``tile_analysis``, most of ``tile_select`` and the
