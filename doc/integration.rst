@@ -608,6 +608,18 @@ Release 1.2 built the three registers from spare flops without a scan
 input, so a scan test could neither set nor observe them. In release 2.0
 they are ordinary scan flops on these chains.
 
+Head register file clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.1 and 1.2 clock each register file's read and write ports from
+gates of their own, and a head insertion reads and writes one word on one
+edge. On their netlists the order of the two edges decides whether the read
+returns the old word, and no timing check covers it (:doc:`specification`,
+Head reads during a head write). If you integrated release 1.1 or 1.2, note
+that its result then rests on the real macro's behaviour for a read during
+a write. Release 2.0 clocks both ports from one gate, and its netlist
+simulations pass at SS and FF with the cycle comparison on.
+
 Power and IR
 ~~~~~~~~~~~~
 

@@ -501,6 +501,18 @@ Erratum of releases 1.0 to 1.2
     to 1.2 a ``STREAM_ERROR`` of 1 can be relied on, but a 0 does not prove
     that the image was framed correctly.
 
+Head reads during a head write
+    A hash insertion reads the old head and writes the new one at the same
+    word of a head register file in one cycle. In releases 1.1 and 1.2 the
+    register file's read and write clocks come from gates of their own, so
+    the two edges reach the macro less than a picosecond apart in either
+    order, and the macro's timing view has no check between them. A read
+    whose edge comes after the write's returns the new word, which on the
+    RTL changes an image's cycles and then its tokens (``runs/netsim-3.rst``).
+    Whether a part of releases 1.1 and 1.2 does so depends on the real
+    macro, which the kit's view does not say. In release 2.0 both clocks
+    come from one gate, as in release 1.0.
+
 Reset, power-down and power-up
 ------------------------------
 
