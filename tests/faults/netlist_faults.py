@@ -122,7 +122,7 @@ def feeds_back(index, net, own, depth):
 def cut_token_hold(text):
     """Tie the hold term of the tok_tvalid register to a spare tie cell, so that a waiting token is dropped.
 
-    The hold term is the one input of the register's D gate that its own QN reaches, within six gates."""
+    The hold term is the input of the register's D gate that its own QN reaches through the fewest gates, at most six."""
     found = re.search(r"^ SDFH\w+ \\(u_core/\S*\.u_token_output\.main_valid\S*) ", text, re.M)
     tie = re.search(r"^ TIELO\w+ \\u_core/spare_\d+_tie\s*\(\.L\(([^()]*)\)\);", text, re.M)
     if not found or not tie:
@@ -133,7 +133,11 @@ def cut_token_hold(text):
     if flop["D"].strip() not in index:
         raise SystemExit(f"netlist_faults: nothing drives D of {found.group(1)}")
     _master, gate, pins = index[flop["D"].strip()]
-    held = {net for pin, net in pins.items() if pin not in OUTPUT_PINS and feeds_back(index, net, own, 6)}
+    held = set()
+    for depth in range(1, 7):
+        held = {net for pin, net in pins.items() if pin not in OUTPUT_PINS and feeds_back(index, net, own, depth)}
+        if held:
+            break
     if len(held) != 1:
         raise SystemExit(f"netlist_faults: {len(held)} inputs of {gate} carry the hold term of {found.group(1)}")
 
