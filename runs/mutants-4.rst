@@ -179,3 +179,15 @@ search bench got no idle check, and the unit benches still hold the root gate
 open, so the root enable is tested only at the top by ``signoff-ports``. The
 other sign-off checks and the project's other scripts were not run for this
 record.
+
+On the release RTL
+------------------
+
+Commit ``88a55ed`` changed ``pixel_input.sv`` and ``token_output.sv`` after
+this record's runs. Sign-off's runs on the release RTL drew the same
+mutants: the default draw in ``signoff-13`` caught 26 of 30 and 16 of 20,
+with survivors 0, 12, 15, 26, 90, 100, 103 and 109 (mutant 100 now five
+lines higher in ``pixel_input.sv``), and ``signoff run --only mutants --seed
+2`` on that commit caught 27 of 30 and 16 of 20, with survivors 12, 21, 24,
+102, 105, 109 and 110. The answers above stand for them, and ``make
+survivor-tests`` and the unit benches passed on that RTL.
