@@ -20,6 +20,30 @@ match_engine,setup_slack_ns,0.030253
 match_engine,synth_cells,53734
 match_engine,timed_endpoints,111515
 match_engine,wire_length_um,647828
+match_engine_1200,analysis_cycles_per_pixel,0.999268
+match_engine_1200,bench_analysis_cycles,16372
+match_engine_1200,bench_analysis_pixels,16384
+match_engine_1200,bench_bist_cycles,5135
+match_engine_1200,bench_cache_off_match_cycles,42771
+match_engine_1200,bench_cache_off_match_pixels,16384
+match_engine_1200,bench_match_cycles,42771
+match_engine_1200,bench_match_pixels,16384
+match_engine_1200,bench_search_max_cycles,7
+match_engine_1200,cache_off_match_cycles_per_pixel,2.61053
+match_engine_1200,cell_area_um2,9898.04
+match_engine_1200,core_area_um2,47036.2
+match_engine_1200,die_area_um2,49047.1
+match_engine_1200,excepted_endpoints,11538
+match_engine_1200,exceptions,21
+match_engine_1200,hold_slack_ns,0.009405
+match_engine_1200,match_cycles_per_pixel,2.61053
+match_engine_1200,max_delays_ns,10.833
+match_engine_1200,period_ns,0.833
+match_engine_1200,power_mw,95.0905
+match_engine_1200,setup_slack_ns,0.026551
+match_engine_1200,synth_cells,53975
+match_engine_1200,timed_endpoints,111575
+match_engine_1200,wire_length_um,642188
 match_engine_eco1,analysis_cycles_per_pixel,0.999268
 match_engine_eco1,bench_analysis_cycles,16372
 match_engine_eco1,bench_analysis_pixels,16384
