@@ -684,3 +684,33 @@ records ``release-4``.
      -
      -
      -
+   * - signoff-13
+     - the sign-off command on the release 2.0 working build (``88a55ed``), beside the own scripts
+     - SIGNOFF FAIL, 27 passed; crossings (a reset-bypass entry out of date) and record (no row yet) failed; own scripts 19 of 21, power-figures at 909 ps
+     - +26.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 9,898
+     - 51.6%
+   * - signoff-14
+     - ``make signoff`` with ``--record`` from an empty build folder in a fresh clone at ``83dd07d``; layout bit for bit that of signoff-13
+     - SIGNOFF PASS, 28 checks passed; own scripts 21 of 21
+     - +26.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 9,898
+     - 51.6%
+   * - release-4
+     - ``signoff run --release`` on the build of signoff-14 at ``83dd07d``, with the recorded figures compared
+     - SIGNOFF PASS, 29 checks passed (record 26 of 26)
+     - +26.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 9,898
+     - 51.6%
