@@ -1,5 +1,23 @@
 # Match engine build
 
+TOP          = match_engine
+FILELIST    ?= rtl/files.f
+
+# Part: 1200 (release 2.0's outline) or square (the abutted derivative), each in a build folder of its own
+# Both parts lay out the one synthesized netlist, and the square part's mode constraints add its ring budget to the
+# shared ones.
+PART        ?= 1200
+PARTS        = 1200 square
+ifeq ($(filter $(PART),$(PARTS)),)
+$(error PART must be one of $(PARTS))
+endif
+BUILD_ROOT   = build
+SYNTH_DIR    = $(BUILD_ROOT)/synth
+BUILD        = $(BUILD_ROOT)/$(PART)
+MODE_SDC_DIR = $(if $(filter square,$(PART)),constraints/square,constraints)
+SDC          = $(MODE_SDC_DIR)/func.sdc
+SYNTH_SDC    = constraints/func.sdc
+
 include tools/tools.mk
 -include ci.mk
 -include signoff.mk
@@ -9,29 +27,28 @@ include tools/tools.mk
 -include runs.mk
 .DEFAULT_GOAL := all
 
-TOP          = match_engine
-FILELIST    ?= rtl/files.f
-SDC          = constraints/func.sdc
-BUILD        = build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 VIEWER       = openroad -no_init -exit
 KLAYOUT      = klayout -zz
 
 # Sign-off configuration and its locked limits
-SIGNOFF_CONFIG = signoff/match_engine_1200.toml
-SIGNOFF_LIMITS = signoff/match_engine_1200.limits.toml
+SIGNOFF_CONFIG = signoff/match_engine_$(PART).toml
+SIGNOFF_LIMITS = signoff/match_engine_$(PART).limits.toml
 
 # Top parameters for synthesis, as NAME=VALUE words (the RTL's defaults if empty)
 PARAMETERS  ?=
 
 export PLATFORM_DIR
+export PART
+export MODE_SDC_DIR
 export SDC
 export PARAMETERS
 export SIGNOFF_LIMITS
 
 SOURCES      = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' -e '/^+/d' $(FILELIST))
-CONSTRAINTS  = $(wildcard constraints/*.sdc)
-STAGE_COMMON = flow/load.tcl flow/plan.tcl flow/report.tcl flow/domains.tcl flow/spares.tcl $(CONSTRAINTS)
+CONSTRAINTS  = $(wildcard constraints/*.sdc) $(if $(filter square,$(PART)),$(wildcard constraints/square/*.sdc))
+PART_FLOW    = flow/$(PART)
+STAGE_COMMON = flow/load.tcl $(PART_FLOW)/plan.tcl flow/report.tcl flow/domains.tcl flow/spares.tcl $(CONSTRAINTS)
 
 .PHONY: all synth floorplan macros pins pdn scan place ir cts route eco clocks gds views picture pictures clean-layout FORCE
 all: place picture
@@ -52,39 +69,43 @@ define stamp
 endef
 
 # Run one layout stage and show its report
+# The floorplan, macro and pin stages follow the outline, so each part has its own, and the rest are shared.
+PART_STAGES  = floorplan macros pins
+stage_script = $(if $(filter $(1),$(PART_STAGES)),$(PART_FLOW),flow)/$(1).tcl
 define stage
-	@echo "$(1): running"
-	@$(2) STAGE_DIR=$(@D) $(PNR_RUN) flow/$(1).tcl > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+	@echo "$(PART) $(1): running"
+	@$(2) STAGE_DIR=$(@D) $(PNR_RUN) $(call stage_script,$(1)) > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
 	@grep '^report:' $(@D)/log.txt
 endef
 
-# Synthesis
-synth: $(BUILD)/synth/$(TOP).v
-$(BUILD)/synth/inputs.sha256: FORCE
-	$(call stamp,$(FILELIST) $(SOURCES) $(SYNTH_SCRIPT) $(CONSTRAINTS) /opt/signoff/sdc.tcl)
-$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
+# Synthesis, shared by both parts
+synth: $(SYNTH_DIR)/$(TOP).v
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(FILELIST) $(SOURCES) $(SYNTH_SCRIPT) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl)
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 	@echo "synth: running"
-	@$(SYNTH_RUN) $(TOP) $(FILELIST) $(SDC) $(@D) > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+	@$(SYNTH_RUN) $(TOP) $(FILELIST) $(SYNTH_SDC) $(@D) > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
 	@$(SYNTH_SUMMARY) $(@D)/log.txt
 
 # Floorplan
 floorplan: $(BUILD)/floorplan/floorplan.odb
-$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(TOP).v FORCE
-	$(call stamp,$(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(STAGE_COMMON))
+$(BUILD)/floorplan/inputs.sha256: $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call stamp,$(SYNTH_DIR)/$(TOP).v $(PART_FLOW)/floorplan.tcl $(STAGE_COMMON))
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha256
-	$(call stage,floorplan,NETLIST=$(BUILD)/synth/$(TOP).v)
+	$(call stage,floorplan,NETLIST=$(SYNTH_DIR)/$(TOP).v)
 
 # Macro placement
 macros: $(BUILD)/macros/macros.odb
 $(BUILD)/macros/inputs.sha256: $(BUILD)/floorplan/floorplan.odb FORCE
-	$(call stamp,$(BUILD)/floorplan/floorplan.odb flow/macros.tcl $(STAGE_COMMON))
+	$(call stamp,$(BUILD)/floorplan/floorplan.odb $(PART_FLOW)/macros.tcl $(STAGE_COMMON))
 $(BUILD)/macros/macros.odb: $(BUILD)/macros/inputs.sha256
 	$(call stage,macros,STAGE_IN=$(BUILD)/floorplan/floorplan.odb)
 
 # Pins
+PIN_INPUTS   = $(if $(filter 1200,$(PART)),constraints/pins.txt,$(PART_FLOW)/pin_order.txt)
 pins: $(BUILD)/pins/pins.odb
 $(BUILD)/pins/inputs.sha256: $(BUILD)/macros/macros.odb FORCE
-	$(call stamp,$(BUILD)/macros/macros.odb flow/pins.tcl constraints/pins.txt $(STAGE_COMMON))
+	$(call stamp,$(BUILD)/macros/macros.odb $(PART_FLOW)/pins.tcl $(PIN_INPUTS) $(STAGE_COMMON))
 $(BUILD)/pins/pins.odb: $(BUILD)/pins/inputs.sha256
 	$(call stage,pins,STAGE_IN=$(BUILD)/macros/macros.odb)
 

@@ -103,7 +103,7 @@ ci-place: place
 
 # Placed netlist against the RTL
 ci-equiv: place
-	@$(EQUIV_CHECK) $(TOP) $(FILELIST) $(CI_PLACED_NETLIST) $(BUILD)/synth/stages $(CI_DIR)/equiv
+	@$(EQUIV_CHECK) $(TOP) $(FILELIST) $(CI_PLACED_NETLIST) $(SYNTH_DIR)/stages $(CI_DIR)/equiv
 
 # Early sign-off on the placed DEF
 ci-early: place

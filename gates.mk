@@ -10,7 +10,7 @@ include tools/sim.mk
 GATE_OUT          ?= $(BUILD)/gates
 GATE_FILELIST     ?= $(FILELIST)
 GATE_TABLE        ?= doc/clock_gates.rst
-GATE_NETLIST      ?= $(BUILD)/synth/$(TOP).v
+GATE_NETLIST      ?= $(SYNTH_DIR)/$(TOP).v
 GATE_CELL          = ICGx4_ASAP7_75t_L
 GATE_WORKLOADS     = peak photo
 GATE_IDLE_FROM_NS  = 1000

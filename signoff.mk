@@ -224,7 +224,7 @@ signoff-run:
 
 # Small picture of the final layout for the README
 # The viewer leaves cells out of a small picture, so a full-size one is drawn and scaled down (needs Pillow).
-BUILD ?= build
+
 
 doc/layout.png: $(BUILD)/eco/eco.png scripts/shrink_picture.py
 	@python3 scripts/shrink_picture.py $< $@ 720

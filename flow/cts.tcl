@@ -2,7 +2,7 @@
 
 set corners {slow fast typical}
 source flow/load.tcl
-source flow/plan.tcl
+source flow/$::env(PART)/plan.tcl
 source flow/domains.tcl
 source flow/spares.tcl
 source flow/report.tcl

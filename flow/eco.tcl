@@ -3,7 +3,7 @@
 set corners {slow fast}
 set ::clock_tree_built 1
 source flow/load.tcl
-source flow/plan.tcl
+source flow/$::env(PART)/plan.tcl
 source flow/domains.tcl
 source flow/report.tcl
 source flow/spares.tcl

@@ -1,7 +1,7 @@
 # Power grid
 
 source flow/load.tcl
-source flow/plan.tcl
+source flow/$::env(PART)/plan.tcl
 source flow/domains.tcl
 set stage_dir $::env(STAGE_DIR)
 

@@ -6,8 +6,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/match_engine.v"
-def = "build/final/match_engine.def"
-gds = "build/final/match_engine.gds"
+def = "build/1200/final/match_engine.def"
+gds = "build/1200/final/match_engine.gds"
 
 # Modes
 [[mode]]
@@ -159,7 +159,7 @@ to = ["u_aon.u_ahb_regs.bist_fail"]
 reason = "The sticky fail bits are final before the BIST-done toggle, and bist_fail takes them on the synchronized BIST-done event."
 
 # IR feed points: three points on each M9 strap under every bump pad, written
-# by flow/pdn.tcl into build/pdn/bumps.toml and copied here
+# by flow/pdn.tcl into build/1200/pdn/bumps.toml and copied here
 [power]
 sources.VDD_AO = [["M9", 31.760, 19.000], ["M9", 31.760, 25.000], ["M9", 26.560, 19.000], ["M9", 26.560, 25.000], ["M9", 21.360, 19.000], ["M9", 21.360, 25.000], ["M9", 130.560, 19.000], ["M9", 130.560, 25.000], ["M9", 125.360, 19.000], ["M9", 125.360, 25.000], ["M9", 120.160, 19.000], ["M9", 120.160, 25.000], ["M9", 229.360, 19.000], ["M9", 229.360, 25.000], ["M9", 224.160, 19.000], ["M9", 224.160, 25.000], ["M9", 218.960, 19.000], ["M9", 218.960, 25.000]]
 sources.VSS = [["M9", 81.160, 19.000], ["M9", 81.160, 25.000], ["M9", 75.960, 19.000], ["M9", 75.960, 25.000], ["M9", 70.760, 19.000], ["M9", 70.760, 25.000], ["M9", 81.160, 31.000], ["M9", 75.960, 31.000], ["M9", 70.760, 31.000], ["M9", 179.960, 19.000], ["M9", 179.960, 25.000], ["M9", 174.760, 19.000], ["M9", 174.760, 25.000], ["M9", 169.560, 19.000], ["M9", 169.560, 25.000], ["M9", 179.960, 31.000], ["M9", 174.760, 31.000], ["M9", 169.560, 31.000], ["M9", 278.760, 19.000], ["M9", 278.760, 25.000], ["M9", 273.560, 19.000], ["M9", 273.560, 25.000], ["M9", 268.360, 19.000], ["M9", 268.360, 25.000], ["M9", 278.760, 31.000], ["M9", 273.560, 31.000], ["M9", 268.360, 31.000], ["M9", 29.160, 69.000], ["M9", 29.160, 75.000], ["M9", 29.160, 81.000], ["M9", 23.960, 69.000], ["M9", 23.960, 75.000], ["M9", 23.960, 81.000], ["M9", 18.760, 69.000], ["M9", 18.760, 75.000], ["M9", 18.760, 81.000], ["M9", 127.960, 69.000], ["M9", 127.960, 75.000], ["M9", 127.960, 81.000], ["M9", 122.760, 69.000], ["M9", 122.760, 75.000], ["M9", 122.760, 81.000], ["M9", 117.560, 69.000], ["M9", 117.560, 75.000], ["M9", 117.560, 81.000], ["M9", 231.960, 69.000], ["M9", 231.960, 75.000], ["M9", 231.960, 81.000], ["M9", 226.760, 69.000], ["M9", 226.760, 75.000], ["M9", 226.760, 81.000], ["M9", 221.560, 69.000], ["M9", 221.560, 75.000], ["M9", 221.560, 81.000], ["M9", 81.160, 119.000], ["M9", 81.160, 125.000], ["M9", 81.160, 131.000], ["M9", 75.960, 119.000], ["M9", 75.960, 125.000], ["M9", 75.960, 131.000], ["M9", 70.760, 119.000], ["M9", 70.760, 125.000], ["M9", 70.760, 131.000], ["M9", 179.960, 119.000], ["M9", 179.960, 125.000], ["M9", 179.960, 131.000], ["M9", 174.760, 119.000], ["M9", 174.760, 125.000], ["M9", 174.760, 131.000], ["M9", 169.560, 119.000], ["M9", 169.560, 125.000], ["M9", 169.560, 131.000], ["M9", 278.760, 119.000], ["M9", 278.760, 125.000], ["M9", 278.760, 131.000], ["M9", 273.560, 119.000], ["M9", 273.560, 125.000], ["M9", 273.560, 131.000], ["M9", 268.360, 119.000], ["M9", 268.360, 125.000], ["M9", 268.360, 131.000]]

@@ -1,7 +1,7 @@
 # Pin placement
 
 source flow/load.tcl
-source flow/plan.tcl
+source flow/1200/plan.tcl
 set stage_dir $::env(STAGE_DIR)
 
 # Put every pin where the top expects it

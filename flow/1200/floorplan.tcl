@@ -78,7 +78,7 @@ source $platform/openRoad/make_tracks.tcl
 # Fence the always-on cells
 # The south band holds u_aon, and the north island holds the pix_tready clamp. Both are exclusive, so no switched
 # cell lands on the always-on rail.
-source flow/plan.tcl
+source flow/1200/plan.tcl
 # Each box reaches half a row past its outer rails, into the margin or the empty row that macros.tcl leaves, so that
 # the power grid keeps the vias on those rails.
 set reach [expr {$row_height / 2}]

@@ -1,7 +1,7 @@
 # Macro placement
 
 source flow/load.tcl
-source flow/plan.tcl
+source flow/1200/plan.tcl
 set stage_dir $::env(STAGE_DIR)
 
 # Find the macros of one role by master and instance path, in index order
