@@ -102,7 +102,7 @@ $(BUILD)/macros/macros.odb: $(BUILD)/macros/inputs.sha256
 	$(call stage,macros,STAGE_IN=$(BUILD)/floorplan/floorplan.odb)
 
 # Pins
-PIN_INPUTS   = $(if $(filter 1200,$(PART)),constraints/pins.txt,$(PART_FLOW)/pin_order.txt)
+PIN_INPUTS   = constraints/pins.txt
 pins: $(BUILD)/pins/pins.odb
 $(BUILD)/pins/inputs.sha256: $(BUILD)/macros/macros.odb FORCE
 	$(call stamp,$(BUILD)/macros/macros.odb $(PART_FLOW)/pins.tcl $(PIN_INPUTS) $(STAGE_COMMON))

@@ -31,11 +31,12 @@ set_voltage_domain -name AO_ISLAND -region ao_island -power VDD_AO -ground VSS
 # spacing that wide metal needs and below the 1.805 um at which a via needs two cuts. Via cut pitches on M6-M7 and M8-M9 avoid the V6 spacing and wire
 # faults that the default arrays give.
 proc build_grid {name domain m7_offset m8_width} {
+  global m5_offset m6_offset
   define_pdn_grid -name $name -voltage_domains $domain -pins {M9}
   add_pdn_stripe -grid $name -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid $name -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid $name -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-  add_pdn_stripe -grid $name -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid $name -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
+  add_pdn_stripe -grid $name -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
   add_pdn_stripe -grid $name -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 -offset $m7_offset
   add_pdn_stripe -grid $name -layer M8 -width $m8_width -spacing 1.0 -pitch [expr {2 * ($m8_width + 1.0)}] -offset 1.0
   add_pdn_stripe -grid $name -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0

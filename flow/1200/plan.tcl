@@ -58,3 +58,7 @@ set island_y0 [expr {$core_y1 - $island_height}]
 # Always-on spine from the band to the island on M7
 # It sits halfway between two columns of switched M7 straps, which start 1.0 um into the core every 10.8 um.
 set spine_x0 [expr {$core_x0 + 6.4 + 10.8 * ceil(($pixel_x0 + 0.5 - $core_x0 - 6.4) / 10.8)}]
+
+# Offsets of the M5 and M6 straps from the core edge
+set m5_offset 0.3
+set m6_offset 0.513
