@@ -99,8 +99,10 @@ place_one [lindex $rowbufs 1] $rowbuf_x1 $upper_y R0
 place_one [lindex $costs 0] $cost_x0 [expr {$macro_top - $cost_height}] R0
 
 # Histograms stacked on the east edge under the tile costs, pins west toward the back end
+# On the common grid their pins, 0.144 um apart, would lie under an M5 track, and the router then reaches them
+# through vias that crowd each other. Half an M5 pitch to the east leaves them to M4 alone.
 foreach hist $hists row {0 1 2} {
-  place_one $hist $hist_x0 [expr {$hist_y0 + $row * ($regfile_height + $halo)}] R0
+  place_one $hist $hist_x0 [expr {$hist_y0 + $row * ($regfile_height + $halo)}] R0 0.024
 }
 
 # Cut the rows under the macros and insert taps
