@@ -48,10 +48,10 @@ endef
 # Feed in an exception on a port that does not exist, and one from an output, which starts no path
 exceptions-fault:
 	@mkdir -p $(EXCEPTION_FAULTS)
-	@printf '%s\n' 'source constraints/func.sdc' '# Hold check off for a port that does not exist' \
+	@printf '%s\n' 'source $(MODE_SDC_DIR)/func.sdc' '# Hold check off for a port that does not exist' \
 	  'set_false_path -hold -from [get_ports no_such_port]' > $(EXCEPTION_FAULTS)/nothing.sdc
 	$(call exceptions_must_fail,nothing,$(call exceptions_session,func,$(EXCEPTION_FAULTS)/nothing.tsv,EXCEPTIONS_SDC=$(EXCEPTION_FAULTS)/nothing.sdc),matches nothing)
-	@printf '%s\n' 'source constraints/func.sdc' '# Hold check off from an output port' \
+	@printf '%s\n' 'source $(MODE_SDC_DIR)/func.sdc' '# Hold check off from an output port' \
 	  'set_false_path -hold -from [get_ports pm_power_ack]' > $(EXCEPTION_FAULTS)/pathless.sdc
 	@$(call exceptions_session,func,$(EXCEPTION_FAULTS)/pathless.tsv,EXCEPTIONS_SDC=$(EXCEPTION_FAULTS)/pathless.sdc) \
 	  > $(EXCEPTION_FAULTS)/pathless-census.log 2>&1 || { tail -5 $(EXCEPTION_FAULTS)/pathless-census.log; exit 1; }

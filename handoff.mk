@@ -14,6 +14,7 @@ HANDOFF_CHECK   = $(HANDOFF_DIR)/check
 HANDOFF_FAULTS  = $(HANDOFF_DIR)/faults
 HANDOFF_FIGURES = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/$(mode)/constraints.txt $(HANDOFF_CHECK)/$(mode)/handoff.txt)
 HANDOFF_LAYOUT  = STAGE_IN=$(HANDOFF_DB) SPEF=$(HANDOFF_SPEF)
+MODE_SDC        = $(MODE_SDC_DIR)/%.sdc $(if $(filter square,$(PART)),constraints/%.sdc)
 MODE_INPUTS     = constraints/clocks.sdc constraints/interfaces.sdc /opt/signoff/sdc.tcl $(HANDOFF_DB) $(HANDOFF_SPEF)
 PIN_TABLE_FILES = --def $(HANDOFF_DEF) --upf upf/$(TOP).upf --sdc-dir $(HANDOFF_DIR) --bumps $(HANDOFF_BUMPS)
 LAYOUT_RUN     ?=
@@ -27,7 +28,7 @@ $(HANDOFF_SDCS) $(HANDOFF_FIGURES) handoff-sdc-fault: PNR_THREADS = 4
 handoff-sdc: $(HANDOFF_SDCS)
 views: $(HANDOFF_SDCS)
 
-$(HANDOFF_SDCS): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc $(MODE_INPUTS) scripts/write_handoff_sdc.tcl
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/%.sdc: $(MODE_SDC) $(MODE_INPUTS) scripts/write_handoff_sdc.tcl
 	@echo "handoff-sdc: writing $@"
 	@mkdir -p $(HANDOFF_DIR)/log
 	@MODE=$* HANDOFF_SDC=$@ $(HANDOFF_LAYOUT) $(PNR_RUN) scripts/write_handoff_sdc.tcl > $(HANDOFF_DIR)/log/$*.txt 2>&1 \
@@ -42,8 +43,8 @@ define handoff_session
 	@grep '^check_handoff_sdc:' $(basename $(2)).log
 endef
 
-$(HANDOFF_CHECK)/%/constraints.txt: constraints/%.sdc $(MODE_INPUTS) scripts/check_handoff_sdc.tcl
-	$(call handoff_session,constraints/$*.sdc,$@)
+$(HANDOFF_CHECK)/%/constraints.txt: $(MODE_SDC) $(MODE_INPUTS) scripts/check_handoff_sdc.tcl
+	$(call handoff_session,$(MODE_SDC_DIR)/$*.sdc,$@)
 
 $(HANDOFF_CHECK)/%/handoff.txt: $(HANDOFF_DIR)/%.sdc scripts/check_handoff_sdc.tcl
 	$(call handoff_session,$<,$@)

@@ -43,11 +43,12 @@ proc copy_constraints {path handle} {
   close $source
   return $dropped
 }
+set mode_sdc $::env(MODE_SDC_DIR)/$mode.sdc
 set ::env(SDC) $work_dir/${mode}_${corner}.sdc
 set handle [open $::env(SDC) w]
-set dropped [copy_constraints constraints/$mode.sdc $handle]
+set dropped [copy_constraints $mode_sdc $handle]
 close $handle
-if {$dropped == 0} { error "views: constraints/$mode.sdc has no set_driving_cell to drop" }
+if {$dropped == 0} { error "views: $mode_sdc has no set_driving_cell to drop" }
 puts "views: $::env(SDC) written, $dropped set_driving_cell lines dropped"
 
 # Load the corner alone, then the extracted wires

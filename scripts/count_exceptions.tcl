@@ -1,7 +1,7 @@
 # Timing exception census
 
 set mode $::env(MODE)
-set sdc [expr {[info exists ::env(EXCEPTIONS_SDC)] ? $::env(EXCEPTIONS_SDC) : "constraints/$mode.sdc"}]
+set sdc [expr {[info exists ::env(EXCEPTIONS_SDC)] ? $::env(EXCEPTIONS_SDC) : "$::env(MODE_SDC_DIR)/$mode.sdc"}]
 set out_file $::env(OUT)
 set platform $::env(PLATFORM_DIR)
 set root [pwd]

@@ -101,8 +101,9 @@ read_spef $spef
 
 # Constrain the mode with propagated clocks
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-puts "signoff_layout: $mode $corner: read constraints/$mode.sdc at [elapsed]"
+set mode_sdc $::env(MODE_SDC_DIR)/$mode.sdc
+read_sdc $mode_sdc
+puts "signoff_layout: $mode $corner: read $mode_sdc at [elapsed]"
 
 # Walk a clock tree from its port through buffers, inverters, clock gates and any other gates
 # Each pin is kept with its kind: tree for the pins of the tree's cells, sink for register and macro clock pins, and

@@ -3,6 +3,7 @@
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set variant $::env(VARIANT)
+set mode_sdc $::env(MODE_SDC_DIR)/$mode.sdc
 set out $::env(OUT)
 file mkdir $out
 set side [expr {$corner eq "slow" ? "max" : "min"}]
@@ -63,7 +64,7 @@ if {$variant eq "signoff"} {
   set ::env(SIGNOFF_MODE) $mode
   set ::env(SIGNOFF_CORNER) $tag
   set ::env(SIGNOFF_ROLE) $corner
-  set ::env(SDC) constraints/$mode.sdc
+  set ::env(SDC) $mode_sdc
   read_sdc $::env(SDC)
   foreach clock [all_clocks] {
     if {![$clock is_virtual]} { set_propagated_clock $clock }
@@ -77,13 +78,13 @@ if {$variant eq "signoff"} {
 } else {
   # Copy the mode's constraints without the board drive, as the views do, except in the variant that keeps it
   if {$variant eq "signoff_sdc"} {
-    set ::env(SDC) constraints/$mode.sdc
+    set ::env(SDC) $mode_sdc
   } else {
     set ::env(SDC) $out/${mode}_${corner}.sdc
     set handle [open $::env(SDC) w]
-    set dropped [copy_constraints constraints/$mode.sdc $handle]
+    set dropped [copy_constraints $mode_sdc $handle]
     close $handle
-    if {$dropped == 0} { error "correlation: constraints/$mode.sdc has no set_driving_cell to drop" }
+    if {$dropped == 0} { error "correlation: $mode_sdc has no set_driving_cell to drop" }
   }
 
   # Load one corner as the views do, then the wires

@@ -16,7 +16,7 @@ set corners {slow}
 set ::clock_tree_built [expr {$::env(CLOCKS) eq "propagated"}]
 set ::test_ports_free 0
 set ::env(STAGE_IN) $::env(DB)
-set ::env(SDC) constraints/$mode.sdc
+set ::env(SDC) $::env(MODE_SDC_DIR)/$mode.sdc
 source [file dirname [info script]]/../flow/load.tcl
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
