@@ -50,6 +50,11 @@ CONSTRAINTS  = $(wildcard constraints/*.sdc) $(if $(filter square,$(PART)),$(wil
 PART_FLOW    = flow/$(PART)
 STAGE_COMMON = flow/load.tcl $(PART_FLOW)/plan.tcl flow/report.tcl flow/domains.tcl flow/spares.tcl $(CONSTRAINTS)
 
+# Outline and floorplan checks of the part
+# Release 2.0's die is twice as wide as tall, and the square part's limits hold a goal of their own for its die.
+ASPECT_OPTION     = $(if $(filter 1200,$(PART)),--aspect 2.0)
+FLOORPLAN_OPTIONS = --flow-part $(PART_FLOW) $(ASPECT_OPTION)
+
 .PHONY: all synth floorplan macros pins pdn scan place ir cts route eco clocks gds views picture pictures clean-layout FORCE
 all: place picture
 

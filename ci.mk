@@ -114,9 +114,9 @@ ci-early: place
 ci-floorplan: place
 	@mkdir -p $(CI_DIR)
 	python3 scripts/check_floorplan.py --def $(CI_PLACED_DEF) --platform $(PLATFORM_DIR) --limits $(SIGNOFF_LIMITS) \
-	  --json $(CI_DIR)/floorplan.json
+	  $(FLOORPLAN_OPTIONS) --json $(CI_DIR)/floorplan.json
 
 # Floorplan check on planted faults
 ci-floorplan-faults: place
 	python3 scripts/floorplan_faults.py --def $(CI_PLACED_DEF) --platform $(PLATFORM_DIR) --limits $(SIGNOFF_LIMITS) \
-	  --out $(CI_DIR)/faults
+	  $(FLOORPLAN_OPTIONS) --out $(CI_DIR)/faults

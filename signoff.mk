@@ -90,7 +90,8 @@ signoff-layout:
 	    $(MAKE) --no-print-directory signoff-layout-session MODE=$$mode CORNER=$$corner || exit 1; \
 	  done; \
 	done
-	@python3 scripts/signoff_layout.py --dir $(SIGNOFF_OUT)/layout --modes $(LAYOUT_MODES)
+	@python3 scripts/signoff_layout.py --dir $(SIGNOFF_OUT)/layout --modes $(LAYOUT_MODES) --limits $(SIGNOFF_LIMITS) \
+	  $(ASPECT_OPTION)
 
 signoff-layout-session:
 	$(call signoff_logged,$(SIGNOFF_OUT)/layout/$(MODE)-$(CORNER).log,DEF=$(SIGNOFF_DEF) MODE=$(MODE) CORNER=$(CORNER) \
@@ -100,7 +101,7 @@ signoff-layout-session:
 signoff-floorplan:
 	@mkdir -p $(SIGNOFF_OUT)/floorplan
 	@python3 scripts/check_floorplan.py --def $(SIGNOFF_DEF) --platform $(PLATFORM_DIR) --limits $(SIGNOFF_LIMITS) \
-	  --stage final --json $(SIGNOFF_OUT)/floorplan/rules.json
+	  $(FLOORPLAN_OPTIONS) --stage final --json $(SIGNOFF_OUT)/floorplan/rules.json
 
 # Engine forced to X while isolated, on the final netlist
 signoff-power:
@@ -168,14 +169,15 @@ fault-layout:
 # Faults planted in copies of the final DEF, each of which its rule must catch
 fault-floorplan:
 	@python3 scripts/floorplan_faults.py --def $(SIGNOFF_DEF) --platform $(PLATFORM_DIR) --limits $(SIGNOFF_LIMITS) \
-	  --stage final --out $(FAULTS)/floorplan
+	  $(FLOORPLAN_OPTIONS) --stage final --out $(FAULTS)/floorplan
 
 # tok_tvalid clamp replaced by a buffer
 fault-power:
 	@python3 tests/faults/netlist_faults.py remove_clamp $(SIGNOFF_NETLIST) $(FAULTS)/power/$(TOP).v
 	$(call signoff_must_fail,power,signoff-power SIGNOFF_NETLIST=$(FAULTS)/power/$(TOP).v,tok_tvalid is unknown)
 
-# VDD_SW straps on M8 below y 135 um cut back to x 250 um
+# VDD_SW straps on M8 in the lower 86% of the die cut back to 80% of its width, as release 2.0's below y 135 um to
+# x 250 um
 fault-ir:
 	@mkdir -p $(FAULTS)/ir
 	@STAGE_IN=$(SIGNOFF_DB) STAGE_OUT=$(FAULTS)/ir/straps.odb $(PNR_RUN) tests/faults/ir_straps.tcl > $(FAULTS)/ir/straps.log 2>&1 \

@@ -15,7 +15,6 @@ TARGET_UTILIZATION = 52.0
 # points from placement to the ECO in run eco-4. The final layout, without its fillers, is held to the band itself.
 PLACEMENT_GROWTH = 0.7
 UTILIZATION_RANGE = {"placed": (51.0 - PLACEMENT_GROWTH, 53.0), "final": (51.0, 53.0)}
-ASPECT_RATIO = 2.0
 ASPECT_TOLERANCE = 0.005
 MACRO_ORIENTATIONS = ("N", "FN")
 LOWEST_SIGNAL_LAYER = "M2"
@@ -232,14 +231,15 @@ def read_def(path):
     return design
 
 
-def read_flow_commands(folder):
+def read_flow_commands(folders):
     commands = []
-    for path in sorted(Path(folder).glob("*.tcl")):
-        text = re.sub(r"\\\n\s*", " ", path.read_text())
-        for line in text.splitlines():
-            line = line.strip()
-            if line and not line.startswith("#"):
-                commands.append((path.name, line))
+    for folder in folders:
+        for path in sorted(Path(folder).glob("*.tcl")):
+            text = re.sub(r"\\\n\s*", " ", path.read_text())
+            for line in text.splitlines():
+                line = line.strip()
+                if line and not line.startswith("#"):
+                    commands.append((str(path), line))
     return commands
 
 
@@ -249,6 +249,18 @@ def flow_setting(commands, file_name, variable):
         if name == file_name and match:
             return float(match.group(1))
     return None
+
+
+def aspect_band(limits, aspect):
+    """Return the least and greatest die width over height, from the limits' goal or else the given ratio."""
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_aspect"]
+    if goals and aspect is not None:
+        raise ValueError("the limits set a die_aspect goal, so no --aspect may be given")
+    if goals:
+        return goals[0]["min"], goals[0]["max"], "the die_aspect goal"
+    if aspect is None:
+        raise ValueError("no aspect ratio: the limits set no die_aspect goal and no --aspect was given")
+    return aspect * (1 - ASPECT_TOLERANCE), aspect * (1 + ASPECT_TOLERANCE), None
 
 
 class Report:
@@ -324,15 +336,23 @@ def check_utilization(report, design, masters, core, stage):
                f"{fillers} fillers left out")
 
 
-def check_outline(report, design, core):
+def check_outline(report, design, core, limits, aspect):
     die_width = design.die[2] - design.die[0]
     die_height = design.die[3] - design.die[1]
     ratio = die_width / die_height
     core_ratio = (core[2] - core[0]) / (core[3] - core[1])
     problems = []
-    if abs(ratio / ASPECT_RATIO - 1) > ASPECT_TOLERANCE:
-        problems.append(f"outline {die_width:.2f} x {die_height:.2f} um has a ratio of {ratio:.3f}, "
-                        f"not {ASPECT_RATIO:.3f} within {100 * ASPECT_TOLERANCE:.1f}%")
+    try:
+        low, high, goal = aspect_band(limits, aspect)
+    except (ValueError, KeyError, TypeError) as error:
+        problems.append(f"outline can't be judged: {error}")
+    else:
+        if goal and not low <= ratio <= high:
+            problems.append(f"outline {die_width:.2f} x {die_height:.2f} um has a ratio of {ratio:.4f}, "
+                            f"outside {goal} of {low} to {high}")
+        elif not goal and abs(ratio / aspect - 1) > ASPECT_TOLERANCE:
+            problems.append(f"outline {die_width:.2f} x {die_height:.2f} um has a ratio of {ratio:.3f}, "
+                            f"not {aspect:.3f} within {100 * ASPECT_TOLERANCE:.1f}%")
     report.add("outline", problems,
                f"die {die_width:.2f} x {die_height:.2f} um, ratio {ratio:.3f}; core {core[2] - core[0]:.2f} x "
                f"{core[3] - core[1]:.2f} um, ratio {core_ratio:.3f}")
@@ -430,7 +450,7 @@ def check_routing_layers(report, design, layers, commands, limits, stage):
                 used.append(value)
         for layer in used:
             if layer not in allowed:
-                problems.append(f"flow/{file_name} puts signals on {layer}: {line[:90]}")
+                problems.append(f"{file_name} puts signals on {layer}: {line[:90]}")
     if found == 0:
         problems.append("no flow script sets the signal layers (set_routing_layers)")
 
@@ -736,6 +756,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--flow-part", help="folder of the part's outline stages, read beside --flow")
+    parser.add_argument("--aspect", type=float, help="die width over height, where the limits set no die_aspect goal")
     parser.add_argument("--limits", required=True)
     parser.add_argument("--stage", choices=UTILIZATION_RANGE, default="placed", help="placed, or final with fillers")
     parser.add_argument("--json")
@@ -749,9 +771,10 @@ def main():
     design = read_def(arguments.def_file)
     say(f"{len(design.components)} instances, {len(design.pins)} pins, {len(design.nets)} nets "
         f"in {time.time() - start:.1f} s")
-    commands = read_flow_commands(arguments.flow)
+    commands = read_flow_commands([arguments.flow] + ([arguments.flow_part] if arguments.flow_part else []))
     limits = tomllib.loads(Path(arguments.limits).read_text())
-    halo = flow_setting(commands, "plan.tcl", "halo")
+    plan = str(Path(arguments.flow_part or arguments.flow) / "plan.tcl")
+    halo = flow_setting(commands, plan, "halo")
     missing = sorted({master for master, _ in design.components.values() if master not in masters})
     if missing:
         say(f"no LEF view for {', '.join(missing[:5])}")
@@ -761,9 +784,9 @@ def main():
     report = Report()
     core = core_of(design, sites)
     check_utilization(report, design, masters, core, arguments.stage)
-    check_outline(report, design, core)
+    check_outline(report, design, core, limits, arguments.aspect)
     if halo is None:
-        report.add("keep-outs", ["flow/plan.tcl sets no halo"], "no halo setting")
+        report.add("keep-outs", [f"{plan} sets no halo"], "no halo setting")
     else:
         check_keepouts(report, design, masters, halo)
     check_pin_sides(report, design)

@@ -84,6 +84,14 @@ def switch_reset_buffer(text):
     return changed, f"{name}, the first buffer of eng_rst_n, moved out of its group to y {y / 1000:.3f} um"
 
 
+def widen_die(text):
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    x0, y0, x1, y1 = (int(value) for value in die.groups())
+    x1_wide = x0 + round(1.01 * (x1 - x0))
+    changed = text[:die.start()] + f"DIEAREA ( {x0} {y0} ) ( {x1_wide} {y1} )" + text[die.end():]
+    return changed, f"die widened by 1% to {(x1_wide - x0) / 1000:.3f} um"
+
+
 def fill_with_taps(text):
     start, end = section_span(text, "COMPONENTS")
     pattern = re.compile(r"^(    - \S+ )FILLER_ASAP7_75t_R( )", re.M)
@@ -107,6 +115,7 @@ FAULTS = [
     ("broken_chain", break_chain, "scan chains"),
     ("cell_in_halo", enter_halo, "keep-outs"),
     ("switched_reset_buffer", switch_reset_buffer, "always-on inputs"),
+    ("wide_die", widen_die, "outline"),
 ]
 FINAL_FAULTS = [("fillers_as_taps", fill_with_taps, "utilization")]
 
@@ -115,9 +124,13 @@ def run_check(def_file, arguments, folder, name):
     summary = folder / f"{name}.json"
     log = folder / f"{name}.log"
     with open(log, "w") as handle:
-        result = subprocess.run([sys.executable, str(CHECK), "--def", str(def_file), "--platform", arguments.platform,
-                                 "--limits", arguments.limits, "--stage", arguments.stage, "--json", str(summary)],
-                                stdout=handle, stderr=subprocess.STDOUT)
+        command = [sys.executable, str(CHECK), "--def", str(def_file), "--platform", arguments.platform,
+                   "--limits", arguments.limits, "--stage", arguments.stage, "--json", str(summary)]
+        if arguments.flow_part:
+            command += ["--flow-part", arguments.flow_part]
+        if arguments.aspect is not None:
+            command += ["--aspect", str(arguments.aspect)]
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
     if not summary.exists():
         return result.returncode, None, log
     return result.returncode, json.loads(summary.read_text()), log
@@ -129,6 +142,8 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--stage", choices=("placed", "final"), default="placed")
+    parser.add_argument("--flow-part")
+    parser.add_argument("--aspect", type=float)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     folder = Path(arguments.out)

@@ -5,14 +5,14 @@ import argparse
 import gzip
 import re
 import sys
+import tomllib
 from pathlib import Path
 
+from check_floorplan import ASPECT_TOLERANCE, aspect_band
 from signoff_netlist import MACROS, PLATFORM
 
 UTILIZATION_TARGET = 52.0
 UTILIZATION_BAND = 1.0
-ASPECT_RATIO = 2.0
-ASPECT_TOLERANCE = 0.005
 SLVT_MAX = 32.0
 SINK_SLEW_TYPICAL = 60.0
 CORNER_TAGS = {"slow": "SS", "typical": "TT", "fast": "FF"}
@@ -81,7 +81,8 @@ def read_report(path):
     return figures, slews, reads
 
 
-def check_figures(figures):
+def check_figures(figures, outline):
+    low, high, goal, aspect = outline
     problems = []
     utilization = 100.0 * (figures["cell_area_um2"] + figures["tap_area_um2"] + figures["macro_area_um2"]) \
         / figures["core_area_um2"]
@@ -91,14 +92,17 @@ def check_figures(figures):
     say(f"utilization {utilization:.1f}% (cells {figures['cell_area_um2']:.0f}, taps {figures['tap_area_um2']:.0f}, "
         f"macros {figures['macro_area_um2']:.0f} over a core of {figures['core_area_um2']:.0f} um2), "
         f"target {UTILIZATION_TARGET:.0f}% within {UTILIZATION_BAND:.0f} point")
+    target = f"{goal} of {low} to {high}" if goal else f"target {aspect:.3f} within {100 * ASPECT_TOLERANCE:.1f}%"
     say(f"outline {figures['die_width_um']:.2f} x {figures['die_height_um']:.2f} um, ratio {ratio:.3f} "
-        f"(core {core_ratio:.3f}), target {ASPECT_RATIO:.3f} within {100 * ASPECT_TOLERANCE:.1f}%")
+        f"(core {core_ratio:.3f}), {target}")
     say(f"SLVT {figures['slvt_cells']:.0f} of {figures['cells']:.0f} cells, {slvt:.1f}%, limit {SLVT_MAX:.0f}%")
     if abs(utilization - UTILIZATION_TARGET) > UTILIZATION_BAND:
         problems.append(f"utilization {utilization:.1f}% is off {UTILIZATION_TARGET:.0f}% by more than "
                         f"{UTILIZATION_BAND:.0f} point")
-    if abs(ratio / ASPECT_RATIO - 1) > ASPECT_TOLERANCE:
-        problems.append(f"outline ratio {ratio:.3f} is off {ASPECT_RATIO:.3f} by more than {100 * ASPECT_TOLERANCE:.1f}%")
+    if goal and not low <= ratio <= high:
+        problems.append(f"outline ratio {ratio:.4f} is outside {goal} of {low} to {high}")
+    elif not goal and abs(ratio / aspect - 1) > ASPECT_TOLERANCE:
+        problems.append(f"outline ratio {ratio:.3f} is off {aspect:.3f} by more than {100 * ASPECT_TOLERANCE:.1f}%")
     if slvt > SLVT_MAX:
         problems.append(f"SLVT share {slvt:.1f}% is over {SLVT_MAX:.0f}%")
     return problems
@@ -147,7 +151,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--aspect", type=float, help="die width over height, where the limits set no die_aspect goal")
     arguments = parser.parse_args()
+    try:
+        outline = aspect_band(tomllib.loads(Path(arguments.limits).read_text()), arguments.aspect) + (arguments.aspect,)
+    except (OSError, ValueError, KeyError, TypeError, tomllib.TOMLDecodeError) as error:
+        say(f"FAIL: the outline can't be judged: {error}")
+        return 1
 
     problems = []
     reports = {}
@@ -183,7 +194,7 @@ def main():
         problems.append("no figures read")
     else:
         try:
-            problems += check_figures(figures)
+            problems += check_figures(figures, outline)
         except KeyError as error:
             problems.append(f"figure {error} missing")
 
