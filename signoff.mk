@@ -303,21 +303,30 @@ fault-codes:
 	@sed 's#^$(SIGNOFF_RTL)/back/code_builder.sv$$#$(FAULTS)/codes/code_builder.sv#' $(SIGNOFF_FILELIST) > $(FAULTS)/codes/files.f
 	$(call signoff_must_fail,codes,signoff-codes SIGNOFF_FILELIST=$(FAULTS)/codes/files.f,code lengths of the red alphabet)
 
-# Footprint against release 1.2, whose die, pins, bumps, upper rails and abstract a top has placed
-FOOTPRINT_REFERENCE = runs/footprint_release_1_2.txt
-FOOTPRINT_ALLOW     = runs/footprint_allowances.toml
-FOOTPRINT_ORIGIN   ?=
+# Footprint of each part against its own reference, whose die, pins, bumps, upper rails and abstract a top places
+# Release 2.0's part is held to release 1.2's footprint with the allowances of its own file. The square part's
+# reference is written from its signed-off layout, and footprint-check fails on that part until it is.
+FOOTPRINT_REFERENCE_1200   = runs/footprint_release_1_2.txt
+FOOTPRINT_REFERENCE_square = runs/footprint_square.txt
+FOOTPRINT_ALLOW_1200       = runs/footprint_allowances.toml
+FOOTPRINT_REFERENCE        = $(FOOTPRINT_REFERENCE_$(PART))
+FOOTPRINT_ALLOW            = $(FOOTPRINT_ALLOW_$(PART))
+FOOTPRINT_ORIGIN          ?=
 
 .PHONY: footprint-check footprint-reference fault-footprint fault-footprint-abstract
 
 footprint-check:
 	@python3 scripts/check_footprint.py summary --def $(SIGNOFF_DEF) --bumps $(SIGNOFF_BUMPS) --lef $(SIGNOFF_LEF) \
 	  --out $(SIGNOFF_OUT)/footprint/summary.txt
+	@test -s $(FOOTPRINT_REFERENCE) || { echo "footprint-check: match_engine_$(PART) has no reference $(FOOTPRINT_REFERENCE)"; \
+	  echo "footprint-check: write it from the signed-off layout with make PART=$(PART) footprint-reference"; \
+	  echo "FOOTPRINT FAIL"; exit 1; }
 	@python3 scripts/check_footprint.py compare $(SIGNOFF_OUT)/footprint/summary.txt $(FOOTPRINT_REFERENCE) \
-	  --allow $(FOOTPRINT_ALLOW) --out $(SIGNOFF_OUT)/footprint/differences.txt
+	  $(if $(FOOTPRINT_ALLOW),--allow $(FOOTPRINT_ALLOW)) --out $(SIGNOFF_OUT)/footprint/differences.txt
 
-# Write the reference from a released layout, named in FOOTPRINT_ORIGIN, as in
+# Write the part's reference from a released layout, named in FOOTPRINT_ORIGIN, as in
 #   make footprint-reference SIGNOFF_DEF=... SIGNOFF_BUMPS=... SIGNOFF_LEF=... FOOTPRINT_ORIGIN='the release 1.2 layout'
+#   make PART=square footprint-reference FOOTPRINT_ORIGIN='the layout of run NAME'
 footprint-reference:
 	@test -n "$(FOOTPRINT_ORIGIN)" || { echo "footprint-reference: name the layout in FOOTPRINT_ORIGIN"; exit 1; }
 	@python3 scripts/check_footprint.py summary --def $(SIGNOFF_DEF) --bumps $(SIGNOFF_BUMPS) --lef $(SIGNOFF_LEF) \
