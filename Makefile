@@ -14,9 +14,13 @@ endif
 BUILD_ROOT   = build
 SYNTH_DIR    = $(BUILD_ROOT)/synth
 BUILD        = $(BUILD_ROOT)/$(PART)
+SHARED_BUILD = $(BUILD_ROOT)/shared
 MODE_SDC_DIR = $(if $(filter square,$(PART)),constraints/square,constraints)
 SDC          = $(MODE_SDC_DIR)/func.sdc
 SYNTH_SDC    = constraints/func.sdc
+
+# Documents and pictures of the square part carry its name
+DOC_SUFFIX   = $(if $(filter square,$(PART)),_square)
 
 include tools/tools.mk
 -include ci.mk
@@ -84,8 +88,10 @@ define stage
 endef
 
 # Synthesis, shared by both parts
+# Parts built beside each other take the netlist as it stands (SYNTH_HELD=1), so that neither writes its stamp while
+# the other reads it.
 synth: $(SYNTH_DIR)/$(TOP).v
-$(SYNTH_DIR)/inputs.sha256: FORCE
+$(SYNTH_DIR)/inputs.sha256: $(if $(SYNTH_HELD),,FORCE)
 	$(call stamp,$(FILELIST) $(SOURCES) $(SYNTH_SCRIPT) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl)
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 	@echo "synth: running"

@@ -2,9 +2,9 @@
 
 include tools/sim.mk
 
-BUILD            ?= build
+SHARED_BUILD     ?= build/shared
 SIGNOFF_FILELIST ?= rtl/files.f
-SIGNOFF_OUT      ?= $(BUILD)/own
+SIGNOFF_OUT      ?= $(SHARED_BUILD)/own
 
 # Two bad beats in consecutive cycles at each phase of fab_clk and each engine delay, at release 2.0's eng_clk and
 # at release 1.2's; CLEAR during an image once for each phase
@@ -72,7 +72,7 @@ signoff-erratum:
 
 # The pair on release 1.2's RTL, which must miss STREAM_ERROR in some runs, and only in runs without a fab_clk edge
 # between the flips
-ERRATUM_FAULT_OUT = $(BUILD)/own/faults/erratum
+ERRATUM_FAULT_OUT = $(SHARED_BUILD)/own/faults/erratum
 
 fault-erratum:
 	@mkdir -p $(ERRATUM_FAULT_OUT)

@@ -30,10 +30,11 @@ exceptions:
 	done
 	@python3 scripts/count_exceptions.py $(EXCEPTION_CENSUS) --run "$(EXCEPTIONS_RUN)" --out $(EXCEPTION_DIR)/table.txt
 
-# Copy the tables into the floorplan document
+# Copy the tables into the part's floorplan document
+EXCEPTIONS_DOC = doc/floorplan$(DOC_SUFFIX).rst
 exceptions-doc:
 	@python3 scripts/count_exceptions.py $(EXCEPTION_CENSUS) --run "$(EXCEPTIONS_RUN)" --out $(EXCEPTION_DIR)/table.txt \
-	  --doc doc/floorplan.rst
+	  --doc $(EXCEPTIONS_DOC)
 
 # Require a step to fail on a bad input with a given message: $(1) fault, $(2) command, $(3) message
 define exceptions_must_fail

@@ -1,13 +1,13 @@
 # Clock gate table of the specification
 
 # Include this file at the end of the Makefile, because its rules name the build folder and the file list
-ifeq ($(and $(BUILD),$(TOP),$(FILELIST)),)
-$(error gates.mk is included before BUILD, TOP and FILELIST are set)
+ifeq ($(and $(SHARED_BUILD),$(TOP),$(FILELIST)),)
+$(error gates.mk is included before SHARED_BUILD, TOP and FILELIST are set)
 endif
 
 include tools/sim.mk
 
-GATE_OUT          ?= $(BUILD)/gates
+GATE_OUT          ?= $(SHARED_BUILD)/gates
 GATE_FILELIST     ?= $(FILELIST)
 GATE_TABLE        ?= doc/clock_gates.rst
 GATE_NETLIST      ?= $(SYNTH_DIR)/$(TOP).v

@@ -106,7 +106,8 @@ pin-table-fault: $(HANDOFF_SDCS)
 	@! cmp -s upf/$(TOP).upf $(HANDOFF_FAULTS)/clamp.upf || { echo "pin-table-fault: no tok_tvalid clamp to rename"; exit 1; }
 	$(call handoff_must_fail,clamp,$(call pin_table_fault,clamp),clamp u_aon/u_tok_valid_clamp/g_bit\[0\]/u_and .* is not in the layout)
 
-# Pin and bump tables of doc/integration.rst, for the layout of a named run
+# Pin and bump tables of the part's integration notes, for the layout of a named run
+INTEGRATION_DOC = doc/integration$(DOC_SUFFIX).rst
 integration-tables: $(HANDOFF_SDCS)
 	@test -n "$(LAYOUT_RUN)" || { echo "integration-tables: name the run that made the layout, as LAYOUT_RUN=NAME"; exit 1; }
-	@python3 scripts/pin_table.py $(PIN_TABLE_FILES) --run $(LAYOUT_RUN) --doc doc/integration.rst
+	@python3 scripts/pin_table.py $(PIN_TABLE_FILES) --run $(LAYOUT_RUN) --doc $(INTEGRATION_DOC)

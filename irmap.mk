@@ -18,7 +18,7 @@ IR_MAP_PERIOD_NS = 0.833
 BENCH_DIR     ?= tb
 IR_MAP_BENCH   = $(BENCH_DIR)/match_engine_tb.sv $(wildcard $(BENCH_DIR)/match_engine_tb_*.svh) $(wildcard sim/macros/*.v)
 IR_MAP_OUTPUTS = $(IR_MAP_DIR)/drops.txt $(IR_MAP_DIR)/drops.csv $(foreach rail,$(IR_MAP_RAILS),$(IR_MAP_DIR)/$(rail).png)
-IR_DOC_MAPS    = $(foreach rail,$(IR_MAP_RAILS),doc/ir_$(rail).png)
+IR_DOC_MAPS    = $(foreach rail,$(IR_MAP_RAILS),doc/ir_$(rail)$(DOC_SUFFIX).png)
 
 .PHONY: irmap doc-ir fault-irmap
 
@@ -58,7 +58,7 @@ $(IR_MAP_OUTPUTS) &: $(IR_MAP_DIR)/report.txt $(IR_MAP_DEF) $(IR_MAP_BUMPS) scri
 # Small maps for the documents
 # The pictures carry the run's name, so it must be given, as in make doc-ir IR_MAP_RUN=signoff-9.
 doc-ir: $(IR_DOC_MAPS)
-doc/ir_%.png: $(IR_MAP_DIR)/drops.txt scripts/ir_map.py
+doc/ir_%$(DOC_SUFFIX).png: $(IR_MAP_DIR)/drops.txt scripts/ir_map.py
 	@test -n "$(IR_MAP_RUN)" || { echo "doc-ir: name the run of the layout, as IR_MAP_RUN=<run>"; exit 1; }
 	@python3 scripts/ir_map.py picture --dir $(IR_MAP_DIR) --rail $* --def $(IR_MAP_DEF) \
 	  --bumps $(IR_MAP_BUMPS) --scale $(IR_SCALE) --limit-pct $(IR_LIMIT_PCT) --run "$(IR_MAP_RUN)" --width 720 --out $@

@@ -2,9 +2,9 @@
 
 include tools/sim.mk
 
-BUILD ?= build
+SHARED_BUILD ?= build/shared
 
-LOCKSTEP_OUT       ?= $(BUILD)/lockstep
+LOCKSTEP_OUT       ?= $(SHARED_BUILD)/lockstep
 LOCKSTEP_RTL       ?= rtl
 LOCKSTEP_REFERENCE ?= reference/release-1.2/rtl
 LOCKSTEP_MANIFEST   = reference/release-1.2/README.rst

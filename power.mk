@@ -129,11 +129,15 @@ power-figures-faults: $(POWER_OUT)/held/activity.txt
 	@echo "power-figures-faults: failed as they must"
 
 # Figures beside those of release 1.2
-POWER_RELEASE = runs/power_release_1_2.csv
+# Release 2.0's part keeps its label, and the square part is release 2.1's.
+POWER_RELEASE              = runs/power_release_1_2.csv
+POWER_RELEASE_LABEL_1200   = 2.0
+POWER_RELEASE_LABEL_square = 2.1
+POWER_RELEASE_LABEL        = $(POWER_RELEASE_LABEL_$(PART))
 
 power-release: $(POWER_OUT)/figures.csv $(POWER_RELEASE) scripts/power_figures.py
 	@python3 scripts/power_figures.py releases --before $(POWER_RELEASE) --after $(POWER_OUT)/figures.csv \
-	  --before-label 1.2 --after-label 2.0 --out $(POWER_OUT)/releases.csv
+	  --before-label 1.2 --after-label $(POWER_RELEASE_LABEL) --out $(POWER_OUT)/releases.csv
 
 # Figures without their off state, which the comparison must refuse
 power-release-fault: $(POWER_OUT)/figures.csv
@@ -142,7 +146,7 @@ power-release-fault: $(POWER_OUT)/figures.csv
 	@! cmp -s $(POWER_OUT)/figures.csv $(POWER_FAULTS)/release/figures.csv \
 	  || { echo "power-release-fault: no off state to drop"; exit 1; }
 	@if python3 scripts/power_figures.py releases --before $(POWER_RELEASE) --after $(POWER_FAULTS)/release/figures.csv \
-	  --before-label 1.2 --after-label 2.0 --out $(POWER_FAULTS)/release/releases.csv > $(POWER_FAULTS)/release/log.txt 2>&1; then \
+	  --before-label 1.2 --after-label $(POWER_RELEASE_LABEL) --out $(POWER_FAULTS)/release/releases.csv > $(POWER_FAULTS)/release/log.txt 2>&1; then \
 	  echo "power-release-fault: the comparison passed on a bad input"; exit 1; \
 	fi
 	@grep -m1 'states differ' $(POWER_FAULTS)/release/log.txt \

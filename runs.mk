@@ -2,8 +2,9 @@
 
 include tools/sim.mk
 
-BUILD ?= build
-TOP   ?= match_engine
+BUILD        ?= build
+SHARED_BUILD ?= build/shared
+TOP          ?= match_engine
 
 .PHONY: correlation-tables survivor-pins survivor-pins-fault survivor-tests timing-classes timing-classes-release-1.2
 
@@ -24,7 +25,7 @@ correlation-tables:
 
 # Mutant survivors and release 1.0 beside the release under the locked bench, every output pin compared
 # (runs/gating-1.rst, runs/mutants-4.rst)
-SURVIVOR_OUT    ?= $(BUILD)/survivors
+SURVIVOR_OUT    ?= $(SHARED_BUILD)/survivors
 SURVIVOR_COMMIT ?= f37f3c2
 SURVIVOR_SEED   ?= 1
 SURVIVOR_SIM  = $(call sim_rtl,{files},$(wildcard sim/macros/*.v sim/cells/*.v) +incdir+tb tb/match_engine_tb.sv,match_engine_tb)
@@ -50,7 +51,7 @@ survivor-pins-fault:
 
 # Survivors that a test catches, and faults for the unit benches' port request checks, each planted in a copy of
 # the RTL. Every copy must fail its test with that test's own line (runs/mutants-4.rst).
-SURVIVOR_TESTS_OUT ?= $(BUILD)/survivor-tests
+SURVIVOR_TESTS_OUT ?= $(SHARED_BUILD)/survivor-tests
 
 survivor-tests:
 	@python3 scripts/survivor_tests.py --filelist $(FILELIST) --out $(SURVIVOR_TESTS_OUT)

@@ -15,20 +15,28 @@ LAYOUT_MODES     ?= func off shift bist
 IR_SCALE          = 1.25
 IR_LIMIT_PCT      = 3.0
 FAULTS            = $(BUILD)/own/faults
-SIGNOFF_STEPS     = signoff-scan signoff-reset signoff-layout signoff-floorplan signoff-power signoff-ir signoff-views \
-                    handoff-sdc-check pin-table-check exceptions netsim-bist netsim-power signoff-ports netsim-ports \
-                    signoff-codes footprint-check power-figures power-release lockstep \
-                    signoff-erratum
-FAULT_STEPS       = fault-scan-chain fault-scan-config fault-scan-isolation fault-reset fault-layout fault-floorplan fault-power fault-ir \
-                    fault-views fault-views-cover fault-views-related fault-views-arc handoff-sdc-fault pin-table-fault \
-                    exceptions-fault fault-irmap netsim-faults fault-ports fault-ports-wake \
-                    fault-ports-hold fault-netsim-ports fault-codes fault-footprint fault-footprint-abstract \
-                    power-figures-faults power-release-fault fault-lockstep fault-lockstep-reference fault-erratum
+
+# Steps of each part, and steps of the RTL alone
+# SIGNOFF_STEPS and FAULT_STEPS judge a part's layout, and run for each part in its own build folder. The shared
+# lists judge only the RTL, and run once with their results in $(SHARED_BUILD)/own. A check of the layout that an
+# include adds goes into SIGNOFF_STEPS and its planted fault into FAULT_STEPS.
+SIGNOFF_STEPS        = signoff-scan signoff-layout signoff-floorplan signoff-power signoff-ir signoff-views \
+                       handoff-sdc-check pin-table-check exceptions netsim-bist netsim-power netsim-ports \
+                       footprint-check power-figures power-release
+SIGNOFF_SHARED_STEPS = signoff-reset signoff-ports signoff-codes lockstep signoff-erratum
+FAULT_STEPS          = fault-scan-chain fault-scan-config fault-scan-isolation fault-layout fault-floorplan \
+                       fault-power fault-ir fault-views fault-views-cover fault-views-related fault-views-arc \
+                       handoff-sdc-fault pin-table-fault exceptions-fault fault-irmap netsim-faults \
+                       fault-netsim-ports fault-footprint fault-footprint-abstract power-figures-faults \
+                       power-release-fault
+FAULT_SHARED_STEPS   = fault-reset fault-ports fault-ports-wake fault-ports-hold fault-codes fault-lockstep \
+                       fault-lockstep-reference fault-erratum
 
 # Declare only the steps of this file
 # A step that names no rule, because its include is missing, must then fail with no rule to make it. Declared phony
 # or given a variable here, it would pass with nothing to be done.
-.PHONY: signoff-scripts signoff-scripts-faults signoff-layout-session signoff-scan signoff-reset signoff-layout \
+.PHONY: signoff-scripts signoff-scripts-faults signoff-part-scripts signoff-part-faults signoff-shared-scripts \
+        signoff-shared-faults signoff-layout-session signoff-scan signoff-reset signoff-layout \
         signoff-floorplan signoff-power signoff-ir signoff-views fault-scan-chain fault-scan-isolation fault-reset \
         fault-layout fault-floorplan fault-power fault-ir fault-views fault-views-cover fault-views-related \
         fault-views-arc
@@ -55,11 +63,24 @@ define signoff_steps
 	test $$failed -eq 0
 endef
 
+# Steps of this part and the shared ones, or either alone
 signoff-scripts:
-	$(call signoff_steps,signoff-scripts,$(SIGNOFF_STEPS))
+	+$(call signoff_steps,signoff-scripts,$(SIGNOFF_STEPS) $(SIGNOFF_SHARED_STEPS))
 
 signoff-scripts-faults:
-	$(call signoff_steps,signoff-scripts-faults,$(FAULT_STEPS))
+	+$(call signoff_steps,signoff-scripts-faults,$(FAULT_STEPS) $(FAULT_SHARED_STEPS))
+
+signoff-part-scripts:
+	+$(call signoff_steps,signoff-part-scripts,$(SIGNOFF_STEPS))
+
+signoff-part-faults:
+	+$(call signoff_steps,signoff-part-faults,$(FAULT_STEPS))
+
+signoff-shared-scripts:
+	+$(call signoff_steps,signoff-shared-scripts,$(SIGNOFF_SHARED_STEPS))
+
+signoff-shared-faults:
+	+$(call signoff_steps,signoff-shared-faults,$(FAULT_SHARED_STEPS))
 
 # Run a command with the lines that match a pattern shown as they come, failing on its exit status
 # $(1) log, $(2) command, $(3) pattern. The status file stands in for pipefail, which the make shell lacks.
@@ -210,25 +231,59 @@ fault-views-arc:
 	@python3 scripts/views_faults.py shift_arcs --pin 'ring_out_data[0]' --shift 30 $(FAULT_VIEW_LIB) $(FAULTS)/views-arc/$(notdir $(FAULT_VIEW_LIB))
 	$(call signoff_must_fail,views-arc,signoff-views SIGNOFF_LIBS=$(FAULTS)/views-arc/$(notdir $(FAULT_VIEW_LIB)),ring_out_data\[0\] setup slack .* in the model)
 
-# Whole sign-off: every stage to GDS and the views, the sign-off command, then the own scripts
+# Whole sign-off of both parts
+# Synthesis runs once, first. The parts then run beside each other, each in its own build folder: every stage to GDS
+# and the views, the sign-off command and the part's own steps. The shared steps of the RTL follow once. Each part's
+# lines are shown with its name in front and kept in $(BUILD_ROOT)/PART/signoff-part.log. The layout stages take the
+# thread count that flow/load.tcl sets, each sign-off command SIGNOFF_JOBS and each own step four.
 # The sign-off run is a step of its own, so that make -n lists the commands without starting it.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-part signoff-run
 signoff:
 	@python3 scripts/check_python.py requirements.txt
+	@$(MAKE) --no-print-directory synth
+	@rm -f $(foreach part,$(PARTS),$(BUILD_ROOT)/$(part)/signoff-part.status) $(SHARED_BUILD)/signoff-shared.status
+	+@mkdir -p $(SHARED_BUILD) $(addprefix $(BUILD_ROOT)/,$(PARTS)); \
+	for part in $(PARTS); do \
+	  { $(MAKE) --no-print-directory PART=$$part SYNTH_HELD=1 signoff-part 2>&1; \
+	    echo $$? > $(BUILD_ROOT)/$$part/signoff-part.status; } \
+	    | tee $(BUILD_ROOT)/$$part/signoff-part.log | sed -u "s/^/$$part: /" & \
+	done; \
+	wait
+	+@{ $(MAKE) --no-print-directory signoff-shared-scripts 2>&1; echo $$? > $(SHARED_BUILD)/signoff-shared.status; } \
+	  | tee $(SHARED_BUILD)/signoff-shared.log
+	@failed=0; \
+	for part in $(PARTS); do \
+	  log=$(BUILD_ROOT)/$$part/signoff-part.log; \
+	  status=$$(cat $(BUILD_ROOT)/$$part/signoff-part.status 2>/dev/null || echo none); \
+	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $$log | tail -1); \
+	  echo "signoff: match_engine_$$part: $${verdict:-no verdict from the sign-off command}"; \
+	  sed -n "s/^signoff-part: \([0-9]* passed, [0-9]* failed\)$$/signoff: match_engine_$$part steps: \1/p; \
+	    s/^signoff-part: failed:/signoff: match_engine_$$part failed:/p" $$log; \
+	  if [ "$$status" = 0 ]; then echo "signoff: match_engine_$$part passed"; \
+	  else echo "signoff: match_engine_$$part FAILED (exit $$status)"; failed=$$((failed + 1)); fi; \
+	done; \
+	status=$$(cat $(SHARED_BUILD)/signoff-shared.status 2>/dev/null || echo none); \
+	sed -n "s/^signoff-shared-scripts: \([0-9]* passed, [0-9]* failed\)$$/signoff: shared steps: \1/p; \
+	  s/^signoff-shared-scripts: failed:/signoff: shared steps failed:/p" $(SHARED_BUILD)/signoff-shared.log; \
+	if [ "$$status" = 0 ]; then echo "signoff: shared steps passed"; \
+	else echo "signoff: shared steps FAILED (exit $$status)"; failed=$$((failed + 1)); fi; \
+	echo "signoff: $$(( $(words $(PARTS)) + 1 - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# One part alone: its layout to GDS and the views, the sign-off command, then its own steps
+signoff-part:
 	@$(MAKE) --no-print-directory gds clocks views
-	+$(call signoff_steps,signoff,signoff-run signoff-scripts)
+	+$(call signoff_steps,signoff-part,signoff-run $(SIGNOFF_STEPS))
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# Small picture of the final layout for the README
+# Small picture of the part's final layout for the README
 # The viewer leaves cells out of a small picture, so a full-size one is drawn and scaled down (needs Pillow).
-
-
-doc/layout.png: $(BUILD)/eco/eco.png scripts/shrink_picture.py
+doc/layout$(DOC_SUFFIX).png: $(BUILD)/eco/eco.png scripts/shrink_picture.py
 	@python3 scripts/shrink_picture.py $< $@ 720
 
 # Stream ports while the engine idles with a token held or a beat offered, on the RTL and the final netlist
@@ -354,8 +409,8 @@ POWERUP_OUT   = $(SIGNOFF_OUT)/powerup
 POWERUP_CASE  = tests/cases/photo
 POWERUP_SEEDS = $(shell seq 1 32)
 
-SIGNOFF_STEPS += signoff-powerup
-FAULT_STEPS   += fault-powerup
+SIGNOFF_SHARED_STEPS += signoff-powerup
+FAULT_SHARED_STEPS   += fault-powerup
 
 .PHONY: signoff-powerup fault-powerup
 
@@ -388,3 +443,7 @@ fault-powerup:
 	@! cmp -s rtl/core.sv $(FAULTS)/powerup/core.sv || { echo "fault-powerup: no engine_waking term to take out"; exit 1; }
 	@sed 's#^rtl/core.sv$$#$(FAULTS)/powerup/core.sv#' $(FILELIST) > $(FAULTS)/powerup/files.f
 	$(call signoff_must_fail,powerup,signoff-powerup SIGNOFF_FILELIST=$(FAULTS)/powerup/files.f,seed [0-9]+ failed with its reset window left to engine_waking)
+
+# Keep the shared steps' results once, outside the parts' folders
+$(SIGNOFF_SHARED_STEPS) $(FAULT_SHARED_STEPS): SIGNOFF_OUT = $(SHARED_BUILD)/own
+$(SIGNOFF_SHARED_STEPS) $(FAULT_SHARED_STEPS): FAULTS = $(SHARED_BUILD)/own/faults
