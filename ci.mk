@@ -7,37 +7,84 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS            ?= 4
 CI_SIGNOFF          = signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS)
 CI_OPENROAD         = openroad -no_init -no_splash -threads $(CI_JOBS) -exit
-CI_STEPS            = ci-model ci-units ci-function ci-lockstep ci-erratum ci-place ci-equiv ci-early ci-floorplan \
-                      ci-floorplan-faults
+CI_SHARED_STEPS     = ci-model ci-units ci-function ci-lockstep ci-erratum
+CI_STEPS            = ci-place ci-equiv ci-early ci-floorplan ci-floorplan-faults
 CI_UNIT_BENCHES     = $(sort $(wildcard tb/unit/run_*.sh))
-CI_MODE_SDC         = constraints/func.sdc constraints/off.sdc constraints/shift.sdc constraints/bist.sdc
+CI_MODE_SDC         = $(foreach mode,func off shift bist,$(MODE_SDC_DIR)/$(mode).sdc)
 CI_STAGE_LOGS       = $(foreach stage,floorplan macros pins pdn scan place,$(BUILD)/$(stage)/log.txt)
 CI_PLACED_DEF       = $(BUILD)/place/place.def
 CI_PLACED_NETLIST   = $(BUILD)/place/place.v
 
 # Declare only the steps of this file, so that a step whose include is missing fails with no rule to make it
-.PHONY: ci ci-model ci-units ci-function ci-erratum ci-place ci-equiv ci-early ci-floorplan ci-floorplan-faults
+.PHONY: ci ci-part ci-shared ci-model ci-units ci-function ci-erratum ci-place ci-equiv ci-early ci-floorplan \
+        ci-floorplan-faults
 
 # Hold the layout tool to the CI thread count
 ci-place ci-equiv ci-early ci-floorplan ci-floorplan-faults: PNR_THREADS = $(CI_JOBS)
 
-# Run every step, carrying on after a failure
-ci:
-	@mkdir -p $(CI_DIR)
+# Keep the shared steps' results outside the parts' folders
+$(CI_SHARED_STEPS): CI_DIR = $(SHARED_BUILD)/ci
+
+# Run each step of a list, carrying on after a failure: $(1) name, $(2) steps
+define ci_steps
 	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
+	for step in $(2); do \
 	  start=$$(date +%s); \
-	  echo "ci: $$step"; \
+	  echo "$(1): $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); verdict=passed; \
 	  else \
 	    failed=$$((failed + 1)); verdict=FAILED; failures="$$failures $$step"; \
 	  fi; \
-	  echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	  echo "$(1): $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
 	done; \
-	if [ $$failed -gt 0 ]; then echo "ci: failed:$$failures"; fi; \
+	if [ $$failed -gt 0 ]; then echo "$(1): failed:$$failures"; fi; \
+	echo "$(1): $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+# Synthesis once, then each part's flow and checks beside the other while the shared steps run
+# The parts' lines are shown with the part's name in front and kept in $(BUILD_ROOT)/PART/ci/part.log. Each part's
+# sign-off run takes CI_JOBS threads, as does the shared function run, and the layout stages pin their own count.
+CI_LOGS = $(SHARED_BUILD)/ci/synth $(SHARED_BUILD)/ci/shared $(foreach part,$(PARTS),$(BUILD_ROOT)/$(part)/ci/part)
+
+ci:
+	@rm -f $(addsuffix .log,$(CI_LOGS)) $(addsuffix .status,$(CI_LOGS))
+	+@mkdir -p $(sort $(dir $(CI_LOGS))); \
+	start=$$(date +%s); \
+	{ $(MAKE) --no-print-directory synth 2>&1; echo $$? > $(SHARED_BUILD)/ci/synth.status; } \
+	  | tee $(SHARED_BUILD)/ci/synth.log; \
+	if [ "$$(cat $(SHARED_BUILD)/ci/synth.status)" = 0 ]; then verdict=passed; else verdict=FAILED; fi; \
+	echo "ci: synth $$verdict in $$(( $$(date +%s) - start )) s"; \
+	if [ $$verdict = passed ]; then \
+	  for part in $(PARTS); do \
+	    { $(MAKE) --no-print-directory PART=$$part SYNTH_HELD=1 ci-part 2>&1; \
+	      echo $$? > $(BUILD_ROOT)/$$part/ci/part.status; } \
+	      | tee $(BUILD_ROOT)/$$part/ci/part.log | sed -u "s/^/$$part: /" & \
+	  done; \
+	fi; \
+	{ $(MAKE) --no-print-directory ci-shared 2>&1; echo $$? > $(SHARED_BUILD)/ci/shared.status; } \
+	  | tee $(SHARED_BUILD)/ci/shared.log; \
+	wait
+	@passed=0; failed=0; \
+	if [ "$$(cat $(SHARED_BUILD)/ci/synth.status)" = 0 ]; then passed=1; else failed=1; echo "ci: synth FAILED"; fi; \
+	for log in $(SHARED_BUILD)/ci/shared $(foreach part,$(PARTS),$(BUILD_ROOT)/$(part)/ci/part); do \
+	  counts=$$(sed -n 's/^ci-[a-z]*: \([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p' $$log.log 2>/dev/null | tail -1); \
+	  status=$$(cat $$log.status 2>/dev/null || echo none); \
+	  if [ -z "$$counts" ]; then echo "ci: $$log.log has no count of its steps (exit $$status)"; counts="0 1"; fi; \
+	  passed=$$((passed + $${counts% *})); failed=$$((failed + $${counts#* })); \
+	  sed -n "s/^ci-[a-z]*: failed:/ci: $$(basename $$(dirname $$(dirname $$log))) failed:/p" $$log.log; \
+	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Steps of the RTL, once
+ci-shared:
+	+$(call ci_steps,ci-shared,$(CI_SHARED_STEPS))
+
+# Steps of one part's layout
+ci-part:
+	+$(call ci_steps,ci-part,$(CI_STEPS))
 
 # Reference model
 ci-model:
@@ -84,7 +131,7 @@ endef
 
 # Sign-off function checks
 ci-function:
-	$(call ci_logged,function,$(CI_SIGNOFF) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function)
+	$(call ci_logged,function,$(CI_SIGNOFF) --only $(CI_FUNCTION_CHECKS) --out $(SHARED_BUILD)/signoff/ci-function)
 	$(call ci_verdict,function)
 
 # Stream-error test of the project's own, on the RTL
