@@ -14,9 +14,13 @@ endif
 BUILD_ROOT   = build
 SYNTH_DIR    = $(BUILD_ROOT)/synth
 BUILD        = $(BUILD_ROOT)/$(PART)
+SHARED_BUILD = $(BUILD_ROOT)/shared
 MODE_SDC_DIR = $(if $(filter square,$(PART)),constraints/square,constraints)
 SDC          = $(MODE_SDC_DIR)/func.sdc
 SYNTH_SDC    = constraints/func.sdc
+
+# Documents and pictures of the square part carry its name
+DOC_SUFFIX   = $(if $(filter square,$(PART)),_square)
 
 include tools/tools.mk
 -include ci.mk
@@ -50,6 +54,11 @@ CONSTRAINTS  = $(wildcard constraints/*.sdc) $(if $(filter square,$(PART)),$(wil
 PART_FLOW    = flow/$(PART)
 STAGE_COMMON = flow/load.tcl $(PART_FLOW)/plan.tcl flow/report.tcl flow/domains.tcl flow/spares.tcl $(CONSTRAINTS)
 
+# Outline and floorplan checks of the part
+# Release 2.0's die is twice as wide as tall, and the square part's limits hold a goal of their own for its die.
+ASPECT_OPTION     = $(if $(filter 1200,$(PART)),--aspect 2.0)
+FLOORPLAN_OPTIONS = --flow-part $(PART_FLOW) $(ASPECT_OPTION)
+
 .PHONY: all synth floorplan macros pins pdn scan place ir cts route eco clocks gds views picture pictures clean-layout FORCE
 all: place picture
 
@@ -79,8 +88,10 @@ define stage
 endef
 
 # Synthesis, shared by both parts
+# Parts built beside each other take the netlist as it stands (SYNTH_HELD=1), so that neither writes its stamp while
+# the other reads it.
 synth: $(SYNTH_DIR)/$(TOP).v
-$(SYNTH_DIR)/inputs.sha256: FORCE
+$(SYNTH_DIR)/inputs.sha256: $(if $(SYNTH_HELD),,FORCE)
 	$(call stamp,$(FILELIST) $(SOURCES) $(SYNTH_SCRIPT) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl)
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 	@echo "synth: running"
