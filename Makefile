@@ -25,6 +25,7 @@ include tools/tools.mk
 -include handoff.mk
 -include exceptions.mk
 -include runs.mk
+-include seam.mk
 .DEFAULT_GOAL := all
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
