@@ -34,16 +34,16 @@ if {[dict get $bits ring_in_data] != [dict get $bits ring_out_data]
 }
 say "$mode $corner: read $model, ring of [dict get $bits ring_in_data] data and [dict get $bits ring_in_hdr] header bits"
 
-# Read the clocks and test controls of the hand-off file
+# Read the clocks, test controls and global derates of the hand-off file
 # Only these carry over to the top. Its port budgets, loads and drives describe the block's edge, which the seam
-# replaces by the neighbour's pins. Its derates and inner exceptions are already inside the model's arcs, so they
-# would count twice.
+# replaces by the neighbour's pins, and its exceptions and macro derates act inside the model's arcs.
 set source [open $handoff]
 set commands [regsub -all {\\\n\s*} [read $source] " "]
 close $source
 set periods {}
 set uncertainty {}
 set held {}
+set derates {}
 foreach line [split $commands \n] {
   if {[regexp {^create_clock -name (\S+) -period (\S+) \[get_ports \{(\S+)\}\]$} $line -> clock period port]} {
     if {$clock ne $port} { error "seam_timing: clock $clock on port $port" }
@@ -52,7 +52,12 @@ foreach line [split $commands \n] {
     dict set uncertainty $clock $check $value
   } elseif {[regexp {^set_case_analysis (\S+) \[get_ports \{(\S+)\}\]$} $line -> value port]} {
     dict set held $port $value
+  } elseif {[regexp {^set_timing_derate -(early|late) (\S+)$} $line -> side value]} {
+    dict set derates $side $value
   }
+}
+foreach side {early late} {
+  if {![dict exists $derates $side]} { error "seam_timing: $handoff has no global $side derate" }
 }
 foreach clock {fab_clk eng_clk} {
   if {![dict exists $periods $clock]} { error "seam_timing: $handoff has no clock $clock" }
@@ -60,9 +65,9 @@ foreach clock {fab_clk eng_clk} {
     if {![dict exists $uncertainty $clock $check]} { error "seam_timing: $handoff has no $check uncertainty of $clock" }
   }
 }
-say [format "%s: fab_clk %s ps with uncertainty %s ps setup and %s ps hold, eng_clk %s ps, held ports %s" $handoff \
-  [dict get $periods fab_clk] [dict get $uncertainty fab_clk setup] [dict get $uncertainty fab_clk hold] \
-  [dict get $periods eng_clk] [dict keys $held]]
+say [format "%s: fab_clk %s ps with uncertainty %s ps setup and %s ps hold, eng_clk %s ps, derates %s and %s, held ports %s" \
+  $handoff [dict get $periods fab_clk] [dict get $uncertainty fab_clk setup] [dict get $uncertainty fab_clk hold] \
+  [dict get $periods eng_clk] [dict get $derates early] [dict get $derates late] [dict keys $held]]
 
 # Give the ring inputs' least delay in the hand-off file, for the record
 set least {}
@@ -120,6 +125,13 @@ set_propagated_clock [all_clocks]
 dict for {port value} $held {
   set_case_analysis $value [get_ports $port]
 }
+
+# Derate the models' delays as in the block
+# A model's delay arcs leave the block's derates out, while its setup and hold arcs hold them, so the top applies
+# them again, as the views check does. They go on cell delays alone, so that the skew on the clock nets stays
+# exact, and the top has no other wire.
+set_timing_derate -cell_delay -early [dict get $derates early]
+set_timing_derate -cell_delay -late [dict get $derates late]
 
 # Leave the row's ends unconstrained
 # They are no seam, and their budgets count from a register inside the model that the top can't name.
