@@ -38,7 +38,7 @@ endef
 
 # Seams at the neighbour skew either way and at none, then at the skews that the slacks allow
 seam-timing:
-	@rm -rf $(SEAM_OUT)
+	@rm -rf $(SEAM_OUT)/sweep $(SEAM_OUT)/confirm $(addprefix $(SEAM_OUT)/,tolerance.txt confirm_skews.txt table.txt summary.txt)
 	$(call seam_sessions,sweep,-$(SEAM_SKEW) 0 $(SEAM_SKEW))
 	@$(SEAM_SUMMARY) tolerance
 	$(call seam_sessions,confirm,$$(cat $(SEAM_OUT)/confirm_skews.txt))
