@@ -22,6 +22,17 @@ Release 2.0, the 1.2 GHz speed grade, keeps this floorplan and is laid out
 again at ``eng_clk`` 833 ps. What it changes, and its own figures, are in
 `Release 2.0`_ at the end.
 
+Square part
+-----------
+
+Release 2.1 adds ``match_engine_square``, which has a floorplan document of
+its own (:doc:`floorplan_square`, ``doc/floorplan_square.rst``). It lays the
+same netlist out on a square die of 220.32 x 220.32 um for rows of four
+abutted engines, with the large macros in columns two high in place of one
+tier, every north and south pin on M5, the ring pins paired for abutment and
+four columns and four rows of bumps. This document describes
+``match_engine_1200`` only.
+
 Area and outline
 ----------------
 
