@@ -7,11 +7,14 @@ break it with concrete cases. Findings R1 to R13 are those of the Design
 review of the match engine plan. Findings S1 to S6 come from a second reading
 of the corrected plan, G1 to G3 from the review of the clock-gating plan
 of release 1.1, E1 to E5 from the review of the plan of the metal-only ECO
-of release 1.2, and F1 to F10 from the review of the 1.2 GHz speed grade of
-release 2.0. Every fix below is in :doc:`specification`,
+of release 1.2, F1 to F10 from the review of the 1.2 GHz speed grade of
+release 2.0, and Q1 to Q6 from the review of release 2.1's square part.
+Every fix below is in :doc:`specification`,
 :doc:`interface`, :doc:`units` or :doc:`floorplan`, for E1 to E5 in the
-ECO's patches, scripts and sign-off configuration, and for F1 to F10 also in
-the RTL, the constraints and the make and CI steps.
+ECO's patches, scripts and sign-off configuration, for F1 to F10 also in
+the RTL, the constraints and the make and CI steps, and for Q1 to Q6 in
+:doc:`floorplan_square`, :doc:`integration_square`, ``flow/square`` and
+``constraints/square``.
 
 Bench runs are named by their ``test`` argument. A finding stays open until
 the run that covers it has passed, and you will find each run's record in
@@ -518,3 +521,104 @@ timing, with the macro-gate enables reported as a group, is recorded in runs
      - none needed
      - ``sdc`` (port budgets), ``power``, ``ir`` and ``goals`` (die area)
        in the sign-off run
+
+
+Square part, release 2.1
+------------------------
+
+The plan of ``match_engine_square`` was reviewed against the requirements
+with release 2.0's floorplan, integration notes and limits, and its outline,
+grid, bump, pin and seam budgets were worked again. The area, utilization
+and die goal came out as the plan gives them once the core side was put on
+its true step. Q1 and Q2 are the two serious findings of the Release 2.1
+section of the Design review of the match engine plan, and Q3 to Q6 are the
+smaller points of that section.
+
+The square part's layout was first built in run ``square-1``, and its seam
+timing first ran on release 2.0's views in run ``seam-1``. The square part's
+own sign-off run is to be run in ``signoff-15``, the release run, and a
+finding whose cover names it stays open until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - One bump array can't serve every engine of an abutted row. With the
+       array at 50 um pitch from 25 um in at the die's south-west corner,
+       engine k's columns sit at 220.32k + 25, 75, 125 and 175 um, so an
+       array continued from engine 0 misses engines 0 to 3 by 0, 20.32,
+       40.64 and 10.96 um. No square side fixes it within the targets: 200 um
+       gives 63% utilization, and 250 um gives 40% and a die of 62,500 um².
+     - serious
+     - The top restarts the array in each slot, 25 um in from the slot's
+       south and west edges, so two bump columns at a seam are 70.32 um
+       apart. The block has 16 sites (six ``VDD_SW``, eight ``VSS``, two
+       ``VDD_AO``), and :doc:`integration_square` gives the rule and the
+       offsets.
+     - the bump map (``build/square/pdn/bumps.txt``, run ``square-1``, and
+       the bump map of the pin table), the IR estimate of run ``square-1``,
+       and :doc:`integration_square`. ``ir`` in the sign-off run and
+       ``signoff-ir`` are to be run in ``signoff-15``, so Q1 is open.
+   * - Q2
+     - The ring seam has no hold margin by construction. With a least
+       external delay of 0 on both sides, each block promises only its own
+       8 ps of hold uncertainty. The two ``fab_clk`` trees share nothing
+       below the top's pins, so the 5% derates on about 126 ps of insertion
+       at FF take some 13 ps that no pessimism removal returns, and the seam
+       fails by about 5 ps at zero neighbour skew.
+     - serious
+     - The square part's constraints give ``ring_in_*`` a least input delay
+       of -30 ps in ``func``, ``off`` and ``bist``, hold repair adds the
+       delay at the ring input registers in the band, and the top is given
+       a neighbour skew of at most 15 ps.
+     - ``seam-timing`` and ``fault-seam`` on release 2.0's views (run
+       ``seam-1``: 67.6 ps of hold at FF at zero skew, and a failure at
+       69 ps of skew). ``sdc`` and ``slack`` in the square part's sign-off
+       run, and ``seam-timing`` and ``fault-seam`` on its own views, are to
+       be run in ``signoff-15``, so Q2 is open.
+   * - Q3
+     - A core side must be a whole number of 0.27 um rows and of 0.432 um
+       steps, so it moves in 2.16 um steps, and the side for 52% falls
+       between two of them.
+     - minor
+     - The floorplan stage takes the step nearest to the side for 52%:
+       215.17 um becomes 216.00 um (planned 51.6%).
+     - the log of ``flow/square/floorplan.tcl`` and the first placement
+       (51.1%) in run ``square-1``, closed. The utilization and ``goals``
+       (die area, square die) are to be run in ``signoff-15``.
+   * - Q4
+     - 220.32 um is 3,442.5 M7 pitches, so an M7 pin on the north or south
+       edge would fall half a track off the top's grid in every second slot.
+     - minor
+     - Every north and south pin is on M5, whose 48 nm pitch divides the
+       side, at every second track.
+     - ``flow/square/pins.tcl`` in run ``square-1``, closed.
+       ``abutment-check`` is to be run in ``signoff-15`` and holds the ring
+       pins and the edge clearance. No check compares the north and south
+       pins with the top's tracks, and the pin table lists their layer.
+   * - Q5
+     - ``VDD_AO`` is the rail at risk: two bumps in place of three, the east
+       ring stage about 91 um from the nearer one, and as many ring
+       registers and clamps as before.
+     - minor
+     - The band's IR is estimated after the first placement. It read
+       2.55% on ``VDD_AO`` and 2.20% on ``VSS``. Other south-row assignments
+       raised ``VSS`` to 2.75 to 2.98%, so the row keeps release 2.0's
+       pattern, and the M5 straps are centred on the core instead.
+     - the IR estimate of run ``square-1`` (``VDD_AO`` 2.01%, ``VSS``
+       1.67%, ``VDD_SW`` 1.19% with the straps centred), closed for the
+       estimate. ``ir`` in the sign-off run is to be run in ``signoff-15``.
+   * - Q6
+     - Setup at the seam keeps about 90 ps for skew, since each side keeps
+       560 ps inside (1,250 ps less 650 ps and 40 ps), not 600 ps.
+     - minor
+     - The plan takes 90 ps, and the top's 15 ps of skew fits within it.
+     - ``seam-timing`` at SS with 15 ps of skew either way (825.3 ps of
+       setup at zero skew on release 2.0's models in run ``seam-1``). On the
+       square part's views it is to be run in ``signoff-15``.
