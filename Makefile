@@ -210,11 +210,15 @@ endef
 $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS): private PNR_THREADS = 4
 
 # Abstract, with the top supply layer's obstruction cut around the rail pins
+# The square part's obstruction also stays clear of the west and east edges, where its neighbours abut.
+comma        = ,
+VIEW_LEF_OPTIONS = $(if $(filter square,$(PART)),--edge-clearance west$(comma)east)
 $(VIEW_DIR)/work/lef/inputs.sha256: $(VIEW_DB) FORCE
 	$(call stamp,$(VIEW_DB) flow/views.tcl $(VIEW_FINISH) $(TECH_LEF))
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/work/lef/inputs.sha256
 	$(call view,lef,VIEW=lef)
-	@python3 scripts/finish_views.py lef --raw $(VIEW_DIR)/work/lef/$(notdir $@) --tech $(TECH_LEF) --out $@
+	@python3 scripts/finish_views.py lef --raw $(VIEW_DIR)/work/lef/$(notdir $@) --tech $(TECH_LEF) --out $@ \
+	  $(VIEW_LEF_OPTIONS)
 
 # Timing models, with each pin related to the supply of the cells behind it
 $(VIEW_STAMPS): $(VIEW_DIR)/work/%/inputs.sha256: $(VIEW_DB) FORCE
@@ -244,3 +248,4 @@ FORCE:
 -include gates.mk
 -include lockstep.mk
 -include erratum.mk
+-include abutment.mk

@@ -183,7 +183,7 @@ def uncovered(die, holes):
     return sorted(rects, key=lambda rect: (rect[1], rect[0]))
 
 
-def finish_lef(raw, tech_lef, out):
+def finish_lef(raw, tech_lef, out, edges=()):
     lines = Path(raw).read_text().splitlines()
     rule = spacing_rule(tech_lef, SUPPLY_LAYER)
     units = None
@@ -236,9 +236,80 @@ def finish_lef(raw, tech_lef, out):
     shapes = [f"{indent}RECT  {' '.join(f'{value / units:g}' for value in rect)} ;" for rect in rects]
     lines[start + 1:end] = shapes
     lines.insert(1, f"# {SUPPLY_LAYER} obstruction cut around the rail pins by scripts/finish_views.py")
-    Path(out).write_text("\n".join(lines) + "\n")
     say(f"{out}: {sum(len(shapes) for shapes in rails.values())} rail shapes on {SUPPLY_LAYER} kept clear by "
         f"{keep_clear(rule, 1e9)} um, {len(rects)} obstruction rectangles there")
+    if edges:
+        lines = clear_edges(lines, tech_lef, edges, units, die)
+    Path(out).write_text("\n".join(lines) + "\n")
+
+
+def least_spacing(tech_lef):
+    """Return {layer: the least spacing that the layer's own SPACING and SPACINGTABLE give, or None} in um."""
+    text = Path(tech_lef).read_text()
+    found = {}
+    for name, body in re.findall(r"^LAYER\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.M | re.S):
+        body = re.sub(r'"[^"]*"', "", re.sub(r"#[^\n]*", "", body))
+        values = [float(value) for value in re.findall(r"(?:^|;)\s*SPACING\s+([\d.]+)", body)]
+        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH[\d.\s]+WIDTH\s+[\d.]+\s+([\d.]+)", body)
+        if table:
+            values.append(float(table.group(1)))
+        found[name] = min(values) if values else None
+    if not found:
+        raise ViewError(f"{tech_lef}: no layers")
+    return found
+
+
+def clear_edges(lines, tech_lef, edges, units, die):
+    """Trim the obstruction back from the given die edges by half of each layer's least spacing.
+
+    The Vt implant layers have no spacing in the technology LEF, and the kit's deck only forbids two Vt layers to
+    overlap. They take the largest clearance of the obstruction's other layers, so that nothing of the obstruction
+    touches an abutted neighbour's. Every cell, and so every implant, lies in the core, well inside that margin.
+    """
+    unknown = sorted(set(edges) - {"west", "east", "south", "north"})
+    if unknown:
+        raise ViewError(f"unknown edge {unknown[0]}")
+    spacing = least_spacing(tech_lef)
+    start = next(index for index, line in enumerate(lines) if line.split()[:1] == ["OBS"])
+    layers = {line.split()[1] for line in lines[start:] if line.split()[:1] == ["LAYER"]}
+    unknown = sorted(layers - set(spacing))
+    if unknown:
+        raise ViewError(f"obstruction layer {unknown[0]} is not in {tech_lef}")
+    halves = {layer: -(-round(spacing[layer] * units) // 2) for layer in layers if spacing[layer] is not None}
+    if not halves:
+        raise ViewError(f"no obstruction layer has a spacing in {tech_lef}")
+    widest = max(halves.values())
+    width, height = round(die[0] * units), round(die[1] * units)
+    layer = None
+    kept = []
+    clearances = {}
+    for index, line in enumerate(lines):
+        words = line.replace(";", " ").split()
+        if index <= start or words[:1] != ["RECT"]:
+            if index > start and words[:1] == ["LAYER"]:
+                layer = words[1]
+            kept.append(line)
+            continue
+        x0, y0, x1, y1 = (round(value * units) for value in lef_rect(line))
+        clear = halves.get(layer, widest)
+        if "west" in edges:
+            x0 = max(x0, clear)
+        if "east" in edges:
+            x1 = min(x1, width - clear)
+        if "south" in edges:
+            y0 = max(y0, clear)
+        if "north" in edges:
+            y1 = min(y1, height - clear)
+        clearances[layer] = clear
+        if x0 >= x1 or y0 >= y1:
+            continue
+        indent = re.match(r"\s*", line).group(0)
+        kept.append(f"{indent}RECT  {' '.join(f'{value / units:g}' for value in (x0, y0, x1, y1))} ;")
+    kept.insert(2, f"# obstruction kept half of each layer's least spacing from the {' and '.join(edges)} edges "
+                   f"by scripts/finish_views.py")
+    say(f"obstruction cleared from the {' and '.join(edges)} edges: "
+        + ", ".join(f"{layer} {clear / units:g}" for layer, clear in clearances.items()) + " um")
+    return kept
 
 
 # Timing models
@@ -326,6 +397,7 @@ def main():
     lef.add_argument("--raw", required=True)
     lef.add_argument("--tech", required=True)
     lef.add_argument("--out", required=True)
+    lef.add_argument("--edge-clearance", default="", help="die edges to clear, such as west,east")
     lib = commands.add_parser("lib")
     lib.add_argument("--raw", required=True)
     lib.add_argument("--netlist", required=True)
@@ -338,7 +410,8 @@ def main():
 
     try:
         if arguments.command == "lef":
-            finish_lef(arguments.raw, arguments.tech, arguments.out)
+            edges = [edge for edge in arguments.edge_clearance.split(",") if edge]
+            finish_lef(arguments.raw, arguments.tech, arguments.out, edges)
         else:
             found = port_supplies(arguments.netlist, arguments.def_file)
             if arguments.command == "lib":
