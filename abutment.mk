@@ -1,7 +1,7 @@
 # Ring abutment
 
 # The square part's engines stand in rows and pass the ring bus from each east edge to the next west edge by
-# abutment. Both checks also run on the 1200 part, whose abstract is expected to fail them.
+# abutment. Both checks also run on the 1200 part by name, where abutment-check fails on the whole-die obstruction.
 ABUTMENT_GDS ?= $(BUILD)/final/$(TOP).gds
 ABUTMENT_PIN  = ring_out_data[5]
 SEAM_MARGIN   = 10
