@@ -28,7 +28,8 @@ The records of the runs are in this folder: ``multiplier_candidates.rst``,
 1.2 GHz speed grade, adds ``speed-1.rst``, ``speed-2.rst``, ``lockstep-1.rst``,
 ``erratum-1.rst``, ``erratum-2.rst``, ``netsim-3.rst``, ``mutants-4.rst``,
 ``rebuild-lock-1.rst``, ``signoff-13.rst`` and ``signoff-14.rst``, which also
-records ``release-4``.
+records ``release-4``. Release 2.1, the square derivative, adds
+``abutment-1.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -714,3 +715,13 @@ records ``release-4``.
      - 0
      - 9,898
      - 51.6%
+   * - abutment-1
+     - the ring abutment checks on release 2.0's abstract, DEF and GDS: the abstract fails on its whole-die obstruction, a trimmed copy passes, and the kit's deck finds nothing new across the seam
+     - abutment-check FAIL (31 problems), trimmed copy PASS; seam-drc PASS in 6.3 min; both faults caught
+     -
+     -
+     -
+     -
+     -
+     -
+     -
