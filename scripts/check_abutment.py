@@ -200,11 +200,11 @@ class Checker:
             return []
         pairs = []
         for name, shapes in sorted(self.rings.items()):
-            direction, bus, bit = RING.fullmatch(name).groups()
+            direction = RING.fullmatch(name).group(1)
             if len(shapes) != 1:
                 self.fail(f"{name} has {len(shapes)} shapes, not one")
                 continue
-            partner = f"ring_{'out' if direction == 'in' else 'in'}_{bus}[{bit}]"
+            partner = self.partner(name)
             if partner not in self.rings:
                 self.fail(f"{name} has no partner {partner}")
             box = shapes[0].box
