@@ -599,8 +599,9 @@ finding whose cover names it stays open until then.
      - Every north and south pin is on M5, whose 48 nm pitch divides the
        side, at every second track.
      - ``flow/square/pins.tcl`` in run ``square-1``, closed.
-       ``abutment-check`` is to be run in ``signoff-15`` and holds the ring
-       pins and the edge clearance. No check compares the north and south
+       ``abutment-check``, which holds the ring pins and the edge clearance,
+       ran on release 2.0's outputs in run ``abutment-1`` and is to be run
+       on this part in ``signoff-15``. No check compares the north and south
        pins with the top's tracks, and the pin table lists their layer.
    * - Q5
      - ``VDD_AO`` is the rail at risk: two bumps in place of three, the east
