@@ -18,8 +18,8 @@ and the chain step. The layout scripts of this part are ``flow/square``
 (``plan.tcl``, ``floorplan.tcl``, ``macros.tcl`` and ``pins.tcl``), and every
 later stage runs the shared scripts in ``flow``. You build it with
 ``make PART=square`` into ``build/square``. The figures below come from the
-layout of run ``square-1`` unless a table names another run. The figures of
-the release sign-off (``signoff-15``) are marked ``TBD`` until it has run.
+layout of run ``square-1`` unless a table names another run. The columns
+for the release sign-off (``signoff-15``) stay open until it has run.
 
 Area and outline
 ----------------
