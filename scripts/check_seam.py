@@ -113,6 +113,8 @@ def ring_pins(layout, top, pin_level, label_level):
 def write_windows(layout, top, die, margin, height, pieces, out):
     """Write the seam window of two abutted copies and the same areas of one copy, cut into pieces at the same heights.
 
+    The pieces are of equal height, at most the given one, and only the lowest ones are written when pieces is set.
+
     The deck runs on each piece alone. Cutting every window at the same heights gives each piece of the seam window
     the same cut edges as its pieces of one copy, so the markers that the cuts cause are alike on both sides. Each
     piece is flattened, because the deck's deep mode marks the cut edges of a clipped hierarchy differently in the
@@ -126,13 +128,13 @@ def write_windows(layout, top, die, margin, height, pieces, out):
         "east": (top, die.right - margin, die.right),
         "west": (top, 0, margin),
     }
-    count = -(-die.height() // height)
-    if pieces:
-        count = min(count, pieces)
+    total = -(-die.height() // height)
+    heights = [die.bottom + die.height() * piece // total for piece in range(total + 1)]
+    count = min(total, pieces) if pieces else total
     files = []
     for name, (cell, left, right) in windows.items():
         for piece in range(count):
-            box = db.Box(left, die.bottom + piece * height, right, min(die.top, die.bottom + (piece + 1) * height))
+            box = db.Box(left, heights[piece], right, heights[piece + 1])
             clipped = layout.cell(layout.clip(cell.cell_index(), box))
             clipped.name = f"{top.name}_{name}_{piece}"
             clipped.flatten(True)
@@ -141,8 +143,8 @@ def write_windows(layout, top, die, margin, height, pieces, out):
             path = out / f"{name}_{piece}.gds"
             layout.write(str(path), options)
             files.append((name, path))
-        say(f"window {name}: x {left * layout.dbu:g} to {right * layout.dbu:g} um in {count} pieces of "
-            f"{height * layout.dbu:g} um")
+        say(f"window {name}: x {left * layout.dbu:g} to {right * layout.dbu:g} um in {count} of {total} pieces of "
+            f"{(heights[1] - heights[0]) * layout.dbu:g} um")
     return files
 
 
