@@ -1,5 +1,5 @@
-abutment-1: the ring abutment checks on release 2.0's layout
-============================================================
+abutment-1: the ring abutment checks on release 2.0's layout and square-1's
+===========================================================================
 
 The square part's engines pass the ring bus by abutment, so its abstract
 must leave the west and east edges to the ring pins, and two abutted copies
@@ -40,27 +40,31 @@ new. Each piece
 is now flattened before the deck runs. That removed the false markers and
 also made the pieces faster.
 
-===========================================  ========  ==================
-seam run on release 2.0's GDS                wall      markers new at
-                                                       the seam
-===========================================  ========  ==================
-whole seam window, deep mode, 4 threads      20 min    not compared (the
-                                                       seam window alone)
-20 um pieces, hierarchical, 4 at a time      8 min     55
-20 um pieces, flattened, 4 at a time         6.3 min   0
-===========================================  ========  ==================
+============================================  ========  ==================
+seam run on release 2.0's GDS                 wall      markers new at
+                                                        the seam
+============================================  ========  ==================
+whole seam window, deep mode, 4 threads       20 min    not compared (the
+                                                        seam window alone)
+20 um pieces, hierarchical, 4 at a time       7.8 min   55
+20 um pieces, flattened, 4 at a time          6.3 min   0
+8 equal pieces (19.575 um), flattened         7.4 min   0
+============================================  ========  ==================
 
-In the final form, ``seam-drc`` on release 2.0's GDS passes. No drawn shape
-but a ring pin lies within half its layer's least spacing of either edge.
-The deck ran 258 rules, and every one of the 47,355 markers in the seam
-window also appears in one copy with the same rule and box (most of them in
-rules that stock blocks break and at the cut edges, such as 20,662 of
-``V7.M8.AUX.2``)::
+The last row is the final form, which cuts each window into equal pieces
+so that the square die's 220.32 um leaves no sliver. It ran while the
+machine was busier (a load of about 25), hence the longer time. ``seam-drc``
+passes on release 2.0's GDS. No drawn shape but a ring pin lies within half
+its layer's least spacing of either edge. The deck ran 258 rules, and every
+one of the 50,057 markers in the seam window also appears in one copy with
+the same rule and box (most of them in rules that stock blocks break and at
+the cut edges, such as 20,641 of ``V7.M8.AUX.2``)::
 
     seam: edge clearance: 31 drawn layers, 0 shapes too near the west or east edge
+    seam: window seam: x 303.2 to 323.2 um in 8 of 8 pieces of 19.575 um
     seam:   M4.S.5: 296 296 0
-    seam:   V7.M8.AUX.2: 20662 20662 0
-    seam: 376 s in all
+    seam:   V7.M8.AUX.2: 20641 20641 0
+    seam: 441 s in all
     seam: PASS
 
 ``fault-seam-drc`` draws an M5 wire 6 nm inside each of the west and east
@@ -68,9 +72,19 @@ edges of a copy of the GDS and runs the lowest piece of each window. It
 failed as it must in 3.1 minutes, on both edge wires and with two markers
 of ``M5.S.1`` new at the seam (``M5.S.1: 2 0 2``).
 
-Not checked. The square layout did not exist yet, so neither check has run
-on ``match_engine_square``, and the Makefile's abstract rule with the new
-option was not run (it needs the final database). The abstract check judges
+The square layout of run square-1 reached its final DEF and GDS during this
+work, before its views. Copies of both were checked. The DEF's 272 ring
+pairs match in layer, width and y, both pins of each pair are flush, and no
+other pin lies near the west or east edge. ``seam-drc`` passed in 5.1
+minutes, in 12 pieces of 18.36 um, with no shape too near an edge and 78,031
+markers in the seam window, all of them also in one copy.
+``fault-seam-drc`` failed as it must on the square layout too, in 3.2
+minutes, with the same two ``M5.S.1`` markers new at the seam.
+
+Not checked. The square part's abstract was not yet written, so
+``abutment-check`` and ``fault-abutment`` have run on release 2.0's trimmed
+abstract only, and the Makefile's abstract rule with the new option has not
+run. The abstract check judges
 each layer by its least spacing, not by the wide-metal rows of the spacing
 tables, and it does not judge a ring pin against the obstruction that
 covers its partner.
