@@ -72,19 +72,24 @@ edges of a copy of the GDS and runs the lowest piece of each window. It
 failed as it must in 3.1 minutes, on both edge wires and with two markers
 of ``M5.S.1`` new at the seam (``M5.S.1: 2 0 2``).
 
-The square layout of run square-1 reached its final DEF and GDS during this
-work, before its views. Copies of both were checked. The DEF's 272 ring
-pairs match in layer, width and y, both pins of each pair are flush, and no
-other pin lies near the west or east edge. ``seam-drc`` passed in 5.1
-minutes, in 12 pieces of 18.36 um, with no shape too near an edge and 78,031
-markers in the seam window, all of them also in one copy.
+The square layout of run square-1 reached its final DEF, GDS and views
+during this work, and copies of them were checked. Its abstract was written
+by the Makefile's rule with ``--edge-clearance west,east``, and
+``abutment-check`` passes on it and on the DEF::
+
+    abutment: build/square/views/match_engine.lef: 516 other shapes checked against the west and east edges, 0 too near
+    abutment: seam of two copies of build/square/views/match_engine.lef: 272 ring pairs meet, 0 do not, 0 other pairs touch or are too close, ...
+    abutment: build/square/final/match_engine.def: 272 of 272 ring_out pins have the layer, width and y of their ring_in
+    abutment: PASS
+
+``fault-abutment`` failed as it must on that abstract. ``seam-drc`` passed
+in 5.1 minutes, in 12 pieces of 18.36 um, with no shape too near an edge and
+78,031 markers in the seam window, all of them also in one copy.
 ``fault-seam-drc`` failed as it must on the square layout too, in 3.2
 minutes, with the same two ``M5.S.1`` markers new at the seam.
 
-Not checked. The square part's abstract was not yet written, so
-``abutment-check`` and ``fault-abutment`` have run on release 2.0's trimmed
-abstract only, and the Makefile's abstract rule with the new option has not
-run. The abstract check judges
-each layer by its least spacing, not by the wide-metal rows of the spacing
-tables, and it does not judge a ring pin against the obstruction that
-covers its partner.
+Not checked. The square layout is that of square-1, before sign-off, and the
+four targets ran by name, not within ``make signoff-scripts``. The abstract
+check judges each layer by its least spacing, not by the wide-metal rows of
+the spacing tables, and it does not judge a ring pin against the obstruction
+that covers its partner.

@@ -716,8 +716,8 @@ records ``release-4``. Release 2.1, the square derivative, adds
      - 9,898
      - 51.6%
    * - abutment-1
-     - the ring abutment checks on release 2.0's abstract, DEF and GDS, and on square-1's DEF and GDS: release 2.0's abstract fails on its whole-die obstruction, a trimmed copy passes, and the kit's deck finds nothing new across either seam
-     - abutment-check FAIL (31 problems), trimmed copy PASS; seam-drc PASS on both parts (7.4 and 5.1 min); both faults caught
+     - the ring abutment checks on release 2.0's and square-1's abstract, DEF and GDS: release 2.0's abstract fails on its whole-die obstruction, a trimmed copy and square-1's pass, and the kit's deck finds nothing new across either seam
+     - abutment-check FAIL on 2.0 (31 problems), PASS on its trimmed copy and on square-1; seam-drc PASS on both parts (7.4 and 5.1 min); both faults caught on both
      -
      -
      -
