@@ -23,6 +23,7 @@ abutment-check:
 
 # The kit's deck across the seam of two copies of the GDS, against the same areas of one copy
 seam-drc:
+	@test -n "$(SIGNOFF_OUT)" || { echo "seam-drc: signoff.mk defines no SIGNOFF_OUT"; exit 1; }
 	@python3 scripts/check_seam.py --gds $(ABUTMENT_GDS) --tech $(TECH_LEF) --lyt $(KLAYOUT_LYT) --deck $(KIT_DRC_DECK) \
 	  --margin $(SEAM_MARGIN) --pieces $(SEAM_PIECES) --threads $(SEAM_THREADS) --out $(SIGNOFF_OUT)/seam
 
