@@ -233,7 +233,7 @@ fault-views-arc:
 
 # Whole sign-off of both parts
 # Synthesis runs once, first. The parts then run beside each other, each in its own build folder: every stage to GDS
-# and the views, the sign-off command and the part's own steps. The shared steps of the RTL follow once. Each part's
+# and the views, the sign-off command and the part's own steps, with the shared steps of the RTL once beside them. Each part's
 # lines are shown with its name in front and kept in $(BUILD_ROOT)/PART/signoff-part.log. The layout stages take the
 # thread count that flow/load.tcl sets, each sign-off command SIGNOFF_JOBS and each own step four.
 # The sign-off run is a step of its own, so that make -n lists the commands without starting it.
@@ -251,9 +251,9 @@ signoff:
 	    echo $$? > $(BUILD_ROOT)/$$part/signoff-part.status; } \
 	    | tee $(BUILD_ROOT)/$$part/signoff-part.log | sed -u "s/^/$$part: /" & \
 	done; \
+	{ $(MAKE) --no-print-directory signoff-shared-scripts 2>&1; echo $$? > $(SHARED_BUILD)/signoff-shared.status; } \
+	  | tee $(SHARED_BUILD)/signoff-shared.log | sed -u "s/^/shared: /"; \
 	wait
-	+@{ $(MAKE) --no-print-directory signoff-shared-scripts 2>&1; echo $$? > $(SHARED_BUILD)/signoff-shared.status; } \
-	  | tee $(SHARED_BUILD)/signoff-shared.log
 	@failed=0; \
 	for part in $(PARTS); do \
 	  log=$(BUILD_ROOT)/$$part/signoff-part.log; \
