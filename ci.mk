@@ -8,7 +8,10 @@ CI_JOBS            ?= 4
 CI_SIGNOFF          = signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS)
 CI_OPENROAD         = openroad -no_init -no_splash -threads $(CI_JOBS) -exit
 CI_SHARED_STEPS     = ci-model ci-units ci-function ci-lockstep ci-erratum
-CI_STEPS            = ci-place ci-equiv ci-early ci-floorplan ci-floorplan-faults
+CI_PLACE_STEPS      = ci-place ci-equiv
+CI_EARLY_STEPS      = ci-early
+CI_CHECK_STEPS      = ci-floorplan ci-floorplan-faults
+CI_STEPS            = $(CI_PLACE_STEPS) $(CI_EARLY_STEPS) $(CI_CHECK_STEPS)
 CI_UNIT_BENCHES     = $(sort $(wildcard tb/unit/run_*.sh))
 CI_MODE_SDC         = $(foreach mode,func off shift bist,$(MODE_SDC_DIR)/$(mode).sdc)
 CI_STAGE_LOGS       = $(foreach stage,floorplan macros pins pdn scan place,$(BUILD)/$(stage)/log.txt)
@@ -16,7 +19,7 @@ CI_PLACED_DEF       = $(BUILD)/place/place.def
 CI_PLACED_NETLIST   = $(BUILD)/place/place.v
 
 # Declare only the steps of this file, so that a step whose include is missing fails with no rule to make it
-.PHONY: ci ci-part ci-shared ci-model ci-units ci-function ci-erratum ci-place ci-equiv ci-early ci-floorplan \
+.PHONY: ci ci-part ci-part-place ci-part-early ci-part-checks ci-shared ci-model ci-units ci-function ci-erratum ci-place ci-equiv ci-early ci-floorplan \
         ci-floorplan-faults
 
 # Hold the layout tool to the CI thread count
@@ -69,11 +72,12 @@ ci:
 	@passed=0; failed=0; \
 	if [ "$$(cat $(SHARED_BUILD)/ci/synth.status)" = 0 ]; then passed=1; else failed=1; echo "ci: synth FAILED"; fi; \
 	for log in $(SHARED_BUILD)/ci/shared $(foreach part,$(PARTS),$(BUILD_ROOT)/$(part)/ci/part); do \
-	  counts=$$(sed -n 's/^ci-[a-z]*: \([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p' $$log.log 2>/dev/null | tail -1); \
+	  counts=$$(sed -n 's/^ci-[a-z-]*: \([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p' $$log.log 2>/dev/null \
+	    | awk '{ passed += $$1; failed += $$2 } END { if (NR) print passed, failed }'); \
 	  status=$$(cat $$log.status 2>/dev/null || echo none); \
 	  if [ -z "$$counts" ]; then echo "ci: $$log.log has no count of its steps (exit $$status)"; counts="0 1"; fi; \
 	  passed=$$((passed + $${counts% *})); failed=$$((failed + $${counts#* })); \
-	  sed -n "s/^ci-[a-z]*: failed:/ci: $$(basename $$(dirname $$(dirname $$log))) failed:/p" $$log.log; \
+	  sed -n "s/^ci-[a-z-]*: failed:/ci: $$(basename $$(dirname $$(dirname $$log))) failed:/p" $$log.log; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -83,8 +87,21 @@ ci-shared:
 	+$(call ci_steps,ci-shared,$(CI_SHARED_STEPS))
 
 # Steps of one part's layout
+# The early sign-off run is the longest step, so it runs beside the floorplan checks once the part is placed.
 ci-part:
-	+$(call ci_steps,ci-part,$(CI_STEPS))
+	+@$(MAKE) --no-print-directory ci-part-place || exit 1; \
+	$(MAKE) --no-print-directory ci-part-early & early=$$!; \
+	$(MAKE) --no-print-directory ci-part-checks; checks=$$?; \
+	wait $$early && test $$checks = 0
+
+ci-part-place:
+	+$(call ci_steps,ci-part-place,$(CI_PLACE_STEPS))
+
+ci-part-early:
+	+$(call ci_steps,ci-part-early,$(CI_EARLY_STEPS))
+
+ci-part-checks:
+	+$(call ci_steps,ci-part-checks,$(CI_CHECK_STEPS))
 
 # Reference model
 ci-model:
