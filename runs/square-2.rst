@@ -15,8 +15,8 @@ and ``scripts/timing_classes_table.py`` put them side by side. In ``func``
 the square part's worst setup is +17.6 ps against +17.3 ps. Its macro gates
 are better on the whole (worst +194.9 ps, mean +257.7 ps), and the pixel and
 token output ports are worse (+52.3 and +42.1 ps, against +105.2 and
-+81.3 ps), because the square's pins sit in short runs on M5 at the north and
-south edges, farther from some of their registers. Every class has margin.
++81.3 ps). Their paths were not traced; the pins now sit in short runs on M5
+at the north and south edges. Every class has margin.
 The worst endpoints move from the front end and the chain-link addresses to
 the search marks and the color cache's partial sums, none under +17 ps.
 ``off`` and ``bist`` read the same paths, and ``shift`` is bound by 10 ns.
