@@ -224,7 +224,8 @@ $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS): private PNR_THREADS = 4
 # Abstract, with the top supply layer's obstruction cut around the rail pins
 # The square part's obstruction also stays clear of the west and east edges, where its neighbours abut.
 comma        = ,
-VIEW_LEF_OPTIONS = $(if $(filter square,$(PART)),--edge-clearance west$(comma)east)
+VIEW_LEF_EDGES   = $(if $(filter square,$(PART)),west$(comma)east)
+VIEW_LEF_OPTIONS = $(if $(VIEW_LEF_EDGES),--edge-clearance $(VIEW_LEF_EDGES))
 $(VIEW_DIR)/work/lef/inputs.sha256: $(VIEW_DB) FORCE
 	$(call stamp,$(VIEW_DB) flow/views.tcl $(VIEW_FINISH) $(TECH_LEF))
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/work/lef/inputs.sha256

@@ -146,7 +146,7 @@ signoff-views:
 	@python3 scripts/check_views.py --netlist $(SIGNOFF_NETLIST) --def $(SIGNOFF_DEF) --lef $(SIGNOFF_LEF) \
 	  $(addprefix --lib ,$(SIGNOFF_LIBS)) --tech $(TECH_LEF) --platform $(PLATFORM_DIR) --db $(SIGNOFF_DB) \
 	  --spef $(SIGNOFF_SPEF) --sdc '$(VIEWS_SDC)' --timer '$(PNR_RUN)' --tolerance $(VIEWS_TOLERANCE) \
-	  --limits $(SIGNOFF_LIMITS) --out $(SIGNOFF_OUT)/views
+	  --limits $(SIGNOFF_LIMITS) --out $(SIGNOFF_OUT)/views $(if $(VIEW_LEF_EDGES),--edge-clearance $(VIEW_LEF_EDGES))
 
 # Require a step to fail on a bad input with a given message: $(1) fault, $(2) step and its variables, $(3) message
 define signoff_must_fail
@@ -215,6 +215,18 @@ fault-views:
 
 # The faults below read the functional model at SS alone, to keep their runs short
 FAULT_VIEW_LIB = $(firstword $(SIGNOFF_LIBS))
+
+# The square part's M1 obstruction cut back 0.5 um from the west edge, far wider than the strip its neighbours allow
+ifeq ($(PART),square)
+FAULT_STEPS += fault-views-edge
+endif
+.PHONY: fault-views-edge
+fault-views-edge:
+	@mkdir -p $(FAULTS)/views-edge
+	@awk '/^  OBS/ {obs = 1} obs && /^    LAYER M1 ;/ {m1 = 1; print; next} m1 && /^     RECT / {$$2 = "0.5"; $$0 = "     RECT  " $$2 " " $$3 " " $$4 " " $$5 " ;"; m1 = 0} {print}' \
+	  $(SIGNOFF_LEF) > $(FAULTS)/views-edge/$(TOP).lef
+	@! cmp -s $(SIGNOFF_LEF) $(FAULTS)/views-edge/$(TOP).lef || { echo "fault-views-edge: no M1 obstruction to cut"; exit 1; }
+	$(call signoff_must_fail,views-edge,signoff-views SIGNOFF_LEF=$(FAULTS)/views-edge/$(TOP).lef SIGNOFF_LIBS=$(FAULT_VIEW_LIB),um2 of M1 lies outside the obstruction)
 
 # A VDD_SW shape on M9 copied into the abstract's M9 obstruction
 fault-views-cover:

@@ -187,7 +187,7 @@ def union_area(rects, window):
     return area
 
 
-def check_lef(path, ports, die, limits, tech_lef):
+def check_lef(path, ports, die, limits, tech_lef, edges=()):
     failures = []
     macros = read_lef(path)
     if TOP not in macros:
@@ -234,9 +234,21 @@ def check_lef(path, ports, die, limits, tech_lef):
     full = window[2] * window[3]
     supply_index = int(supply_layer.lstrip("M"))
     rule = finish_views.spacing_rule(tech_lef, supply_layer)
+    spacing = finish_views.least_spacing(tech_lef) if edges else {}
     for index in range(1, supply_index + 1):
         layer = f"M{index}"
         covered = [scale(rect) for rect in macro["obstructions"].get(layer, [])]
+
+        # Count the cleared strips at abutted edges as covered, half the layer's least spacing wide
+        # The abutment checks hold the layout to leave them empty but for the ring pins.
+        if edges:
+            if spacing.get(layer) is None:
+                failures.append(f"{name}: {layer} has no spacing in {tech_lef} for its edge clearance")
+                continue
+            clear = -(-round(spacing[layer] * units) // 2)
+            strips = {"west": [0, 0, clear, window[3]], "east": [window[2] - clear, 0, window[2], window[3]],
+                      "south": [0, 0, window[2], clear], "north": [0, window[3] - clear, window[2], window[3]]}
+            covered += [strips[edge] for edge in edges]
         if layer == supply_layer:
             for rect in rail_shapes:
                 gap = finish_views.keep_clear(rule, max(rect[2] - rect[0], rect[3] - rect[1]))
@@ -678,6 +690,8 @@ def main():
     parser.add_argument("--tolerance", type=float, required=True, help="largest slack difference in ps")
     parser.add_argument("--limits", required=True, help="locked limits of the sign-off configuration")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--edge-clearance", default="",
+                        help="die edges whose strip the abstract leaves open, such as west,east")
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -694,7 +708,8 @@ def main():
     say(f"{arguments.netlist}: {len(ports)} ports; die {die[0]} x {die[1]} um; supplies from the netlist and DEF: "
         f"{finish_views.count_supplies(supplies)}")
 
-    checks = [(check_lef, arguments.lef, (ports, die, limits, arguments.tech)),
+    edges = [edge for edge in arguments.edge_clearance.split(",") if edge]
+    checks = [(check_lef, arguments.lef, (ports, die, limits, arguments.tech, edges)),
               (check_abstract, arguments.lef, (arguments.tech, arguments.timer, out, limits))]
     for lib in arguments.lib:
         checks += [(check_liberty, lib, (ports, supplies)), (check_timing, lib, (arguments, declared, out))]
