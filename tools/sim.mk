@@ -31,6 +31,9 @@ sim_sdf_applied = grep -qE '^\[sdf\] .* cells ([0-9]+)/\1 matched \(0 not found,
 # Show the annotation counts in the log: $(1) log
 sim_sdf_summary = sed -nE 's/^\[sdf\] .* cells ([0-9]+)\/[0-9]+ matched .*; IOPATH ([0-9]+) .*INTERCONNECT\/PORT ([0-9]+) .*TIMINGCHECK ([0-9]+) .*/delays: \1 cells, \2 paths, \3 wires and \4 timing checks annotated/p' $(1)
 
-# Turn the violation report into lines of time (ps), instance and check: $(1) report, $(2) output
-sim_violations = awk -F'\t' 'NR == 1 { if ($$1 != "t" || $$2 != "instance" || $$4 != "check") exit 2; next } \
-  NF != 8 { exit 3 } { sub(/^\$$/, "", $$4); print $$1, $$2, $$4 }' $(1) > $(2)
+# Turn the violation report into lines of time (ps), instance and check: $(1) report, $(2) output, $(3) log
+# The report counts in the run's precision, which the log's [tchk] line names (1ps or 1fs).
+sim_violations = unit=$$(sed -n 's/^\[tchk\] timing checks (report-only, unit 1\([fp]s\)).*/\1/p' $(3) | head -1); \
+  case "$$unit" in ps) scale=1 ;; fs) scale=1000 ;; *) exit 4 ;; esac; \
+  awk -F'\t' -v scale=$$scale 'NR == 1 { if ($$1 != "t" || $$2 != "instance" || $$4 != "check") exit 2; next } \
+  NF != 8 { exit 3 } { sub(/^\$$/, "", $$4); printf "%d %s %s\n", $$1 / scale, $$2, $$4 }' $(1) > $(2)
