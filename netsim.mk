@@ -27,7 +27,7 @@ BENCH_DIR        ?= tb
 NETSIM_PLUSARGS  ?=
 NETSIM_VERDICT   ?=
 NETSIM_FAULTS     = $(NETSIM_DIR)/faults
-NETSIM_FAULT_STEPS = netsim-fault-bist netsim-fault-power netsim-fault-timing
+NETSIM_FAULT_STEPS = netsim-fault-bist netsim-fault-power netsim-fault-timing netsim-fault-head-order
 
 # The slow corner takes the late delays of its SDF and the fast corner the early ones
 NETSIM_DELAYS_slow = max
@@ -67,7 +67,7 @@ define netsim_run
 	@test "$$$$(cat $(NETSIM_OUT)/$(1)/$(2)/sim.status)" = 0 || { tail -5 $(NETSIM_OUT)/$(1)/$(2)/sim.log; exit 1; }
 	@$$(call sim_sdf_applied,$(NETSIM_OUT)/$(1)/$(2)/sim.log) || { echo "netsim: $(1) $(2): the delays were not all applied"; exit 1; }
 	@$$(call sim_sdf_summary,$(NETSIM_OUT)/$(1)/$(2)/sim.log)
-	@$$(call sim_violations,$(NETSIM_OUT)/$(1)/$(2)/violations.tsv,$(NETSIM_OUT)/$(1)/$(2)/violations.txt) \
+	@$$(call sim_violations,$(NETSIM_OUT)/$(1)/$(2)/violations.tsv,$(NETSIM_OUT)/$(1)/$(2)/violations.txt,$(NETSIM_OUT)/$(1)/$(2)/sim.log) \
 	  || { echo "netsim: $(1) $(2): unreadable violation report"; exit 1; }
 	@python3 scripts/netsim_check.py --log $(NETSIM_OUT)/$(1)/$(2)/sim.log \
 	  --violations $(NETSIM_OUT)/$(1)/$(2)/violations.txt $(4) $(NETSIM_VERDICT)
@@ -83,6 +83,7 @@ $(NETSIM_SDF_$(1)): $(NETSIM_SDF_DIR)/inputs.sha256
 	  THREADS=$$(PNR_THREADS) $$(PNR_RUN) flow/sdf.tcl > $(NETSIM_SDF_DIR)/log_$(1).txt 2>&1 \
 	  || { tail -20 $(NETSIM_SDF_DIR)/log_$(1).txt; exit 1; }
 	@grep -E '^(sdf|report):' $(NETSIM_SDF_DIR)/log_$(1).txt
+	@$$(MAKE) --no-print-directory netsim-head-order HEAD_ORDER_LOG=$(NETSIM_SDF_DIR)/log_$(1).txt
 
 # Wrapper, forces and file list for the netlist
 .PHONY: netsim-setup-$(1) netsim-bist-$(1) netsim-power-$(1) netsim-$(1)
@@ -107,6 +108,30 @@ netsim-power-$(1): netsim-setup-$(1)
 endef
 
 $(foreach corner,$(NETSIM_CORNERS),$(eval $(call netsim_corner,$(corner))))
+
+# Require each head's read clock to come first by the timer
+# A head is read and written at one address on one edge, and the RTL takes the old word. No timing check covers the
+# order of the two clock pins, whose edges the tree puts a fraction of a picosecond apart (runs/netsim-4.rst).
+.PHONY: netsim-head-order netsim-fault-head-order
+netsim-head-order:
+	@test -n "$(HEAD_ORDER_LOG)" || { echo "netsim-head-order: name the SDF stage's log in HEAD_ORDER_LOG"; exit 1; }
+	@heads=$$(grep -cE '^sdf: u_core/u_head[01]\.u_macro read clock .* clock first by' $(HEAD_ORDER_LOG)); \
+	test "$$heads" = 2 || { echo "netsim-head-order: $(HEAD_ORDER_LOG) gives the clock order of $$heads heads, not 2"; exit 1; }
+	@if grep -E '^sdf: u_core/u_head[01]\.u_macro .* write clock first' $(HEAD_ORDER_LOG); then \
+	  echo "netsim-head-order: a head's write clock comes first"; exit 1; fi
+	@echo "netsim-head-order: both heads' read clocks come first in $(HEAD_ORDER_LOG)"
+
+# u_head0's read and write clock arrivals swapped in a copy of the slow corner's log
+netsim-fault-head-order: $(NETSIM_SDF_slow)
+	@mkdir -p $(NETSIM_FAULTS)/head-order
+	@sed -E '/^sdf: u_core\/u_head0\.u_macro /s/read clock first/write clock first/' $(NETSIM_SDF_DIR)/log_slow.txt \
+	  > $(NETSIM_FAULTS)/head-order/log_slow.txt
+	@if $(MAKE) --no-print-directory netsim-head-order HEAD_ORDER_LOG=$(NETSIM_FAULTS)/head-order/log_slow.txt \
+	  > $(NETSIM_FAULTS)/head-order/run.log 2>&1; then \
+	  cat $(NETSIM_FAULTS)/head-order/run.log; echo "head-order: the step passed on a bad input"; exit 1; fi
+	@grep -q "a head's write clock comes first" $(NETSIM_FAULTS)/head-order/run.log \
+	  || { cat $(NETSIM_FAULTS)/head-order/run.log; echo "head-order: failed for another reason"; exit 1; }
+	@echo "head-order: failed as it must"
 
 # The faults check the verdicts, which are the same at both corners, so they run at the slow corner alone
 netsim-faults: $(NETSIM_FAULT_STEPS)
