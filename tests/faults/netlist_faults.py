@@ -166,9 +166,16 @@ def unscan_config(text):
     changed = re.sub(r",?\s*\.S[EI]\([^()]*\)", "", match.group(0))
     changed = re.sub(r"^ SDFH\w+", " DFFHQNx1_ASAP7_75t_R", changed)
     text = text[:match.start()] + changed + text[match.end():]
-    pattern = rf"\.SI\({re.escape(output.group(1))}\)"
-    if len(re.findall(pattern, text)) != 1:
+    # Follow the output through the buffers and inverter pairs that repair may have put ahead of the next scan input
+    nets = [output.group(1).strip()]
+    for net in nets:
+        for cell in re.finditer(rf"^ (?:BUF|INV|HB)\w+ \S+ +\(\.A\({re.escape(net)} ?\),\s*\.Y\(([^()]*)\)\);", text, re.M):
+            if len(nets) < 8 and cell.group(1).strip() not in nets:
+                nets.append(cell.group(1).strip())
+    found = [net for net in nets if len(re.findall(rf"\.SI\({re.escape(net)} ?\)", text)) == 1]
+    if len(found) != 1 or sum(len(re.findall(rf"\.SI\({re.escape(net)} ?\)", text)) for net in nets) != 1:
         raise SystemExit(f"netlist_faults: {name} does not feed exactly one scan input")
+    pattern = rf"\.SI\({re.escape(found[0])} ?\)"
     text = re.sub(pattern, lambda _: f".SI({scan_in.group(1)})", text)
     return text, f"{name} made a flop without scan and bypassed in its chain"
 
