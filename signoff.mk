@@ -197,11 +197,15 @@ fault-power:
 	@python3 tests/faults/netlist_faults.py remove_clamp $(SIGNOFF_NETLIST) $(FAULTS)/power/$(TOP).v
 	$(call signoff_must_fail,power,signoff-power SIGNOFF_NETLIST=$(FAULTS)/power/$(TOP).v,tok_tvalid is unknown)
 
-# VDD_SW straps on M8 in the lower 86% of the die cut back to 80% of its width, as release 2.0's below y 135 um to
-# x 250 um
+# VDD_SW straps on M8 in the lower 86% of the die cut, from the west edge to 80% of the width on release 2.0's die
+# (below y 135 um west of x 250 um), and from 36% to 80% of the width on the square die, whose macro columns at
+# both edges reach VDD_SW only through their own straps
+IR_CUT_SHARES_1200   = 0 0.798212 0.862069
+IR_CUT_SHARES_square = 0.36 0.80 0.862069
 fault-ir:
 	@mkdir -p $(FAULTS)/ir
-	@STAGE_IN=$(SIGNOFF_DB) STAGE_OUT=$(FAULTS)/ir/straps.odb $(PNR_RUN) tests/faults/ir_straps.tcl > $(FAULTS)/ir/straps.log 2>&1 \
+	@IR_CUT_SHARES='$(IR_CUT_SHARES_$(PART))' STAGE_IN=$(SIGNOFF_DB) STAGE_OUT=$(FAULTS)/ir/straps.odb $(PNR_RUN) \
+	  tests/faults/ir_straps.tcl > $(FAULTS)/ir/straps.log 2>&1 \
 	  || { tail -5 $(FAULTS)/ir/straps.log; exit 1; }
 	@grep '^ir_straps:' $(FAULTS)/ir/straps.log
 	$(call signoff_must_fail,ir,signoff-ir SIGNOFF_DB=$(FAULTS)/ir/straps.odb,VDD_SW: drop .* is over)
