@@ -536,8 +536,9 @@ smaller points of that section.
 
 The square part's layout was first built in run ``square-1``, and its seam
 timing first ran on release 2.0's views in run ``seam-1``. The square part's
-own sign-off run is to be run in ``signoff-15``, the release run, and a
-finding whose cover names it stays open until then.
+own sign-off ran in ``signoff-15``, the release run, which ended ``SIGNOFF
+PASS`` on both parts, and its seam timing on the square part's own views in
+run ``square-2``.
 
 .. list-table::
    :header-rows: 1
@@ -563,8 +564,9 @@ finding whose cover names it stays open until then.
        offsets.
      - the bump map (``build/square/pdn/bumps.txt``, run ``square-1``, and
        the bump map of the pin table), the IR estimate of run ``square-1``,
-       and :doc:`integration_square`. ``ir`` in the sign-off run and
-       ``signoff-ir`` are to be run in ``signoff-15``, so Q1 is open.
+       and :doc:`integration_square`. ``ir`` in ``signoff-15`` (worst rail
+       1.83% against 2.4%) and ``signoff-ir`` there (2.67% against 3% at
+       1.25 times), closed.
    * - Q2
      - The ring seam has no hold margin by construction. With a least
        external delay of 0 on both sides, each block promises only its own
@@ -579,9 +581,11 @@ finding whose cover names it stays open until then.
        a neighbour skew of at most 15 ps.
      - ``seam-timing`` and ``fault-seam`` on release 2.0's views (run
        ``seam-1``: 67.6 ps of hold at FF at zero skew, and a failure at
-       69 ps of skew). ``sdc`` and ``slack`` in the square part's sign-off
-       run, and ``seam-timing`` and ``fault-seam`` on its own views, are to
-       be run in ``signoff-15``, so Q2 is open.
+       69 ps of skew). ``sdc`` and ``slack`` in ``signoff-15`` (hold +12.3
+       ps at FF), and ``seam-timing`` on the square part's own views in run
+       ``square-2`` (hold +84.5 ps at FF with 15 ps of skew, 99.4 ps of skew
+       tolerated), closed. ``fault-seam`` on those views is listed under the
+       square part's planted faults.
    * - Q3
      - A core side must be a whole number of 0.27 um rows and of 0.432 um
        steps, so it moves in 2.16 um steps, and the side for 52% falls
@@ -590,8 +594,8 @@ finding whose cover names it stays open until then.
      - The floorplan stage takes the step nearest to the side for 52%:
        215.17 um becomes 216.00 um (planned 51.6%).
      - the log of ``flow/square/floorplan.tcl`` and the first placement
-       (51.1%) in run ``square-1``, closed. The utilization and ``goals``
-       (die area, square die) are to be run in ``signoff-15``.
+       (51.1%) in run ``square-1``, and the utilization (52.0%) and
+       ``goals`` (48,541 um², ratio 1.000) in ``signoff-15``, closed.
    * - Q4
      - 220.32 um is 3,442.5 M7 pitches, so an M7 pin on the north or south
        edge would fall half a track off the top's grid in every second slot.
@@ -600,9 +604,9 @@ finding whose cover names it stays open until then.
        side, at every second track.
      - ``flow/square/pins.tcl`` in run ``square-1``, closed.
        ``abutment-check``, which holds the ring pins and the edge clearance,
-       ran on release 2.0's outputs in run ``abutment-1`` and is to be run
-       on this part in ``signoff-15``. No check compares the north and south
-       pins with the top's tracks, and the pin table lists their layer.
+       passed on this part in run ``abutment-1`` and in the own scripts of
+       ``signoff-15``. No check compares the north and south pins with the
+       top's tracks, and the pin table lists their layer.
    * - Q5
      - ``VDD_AO`` is the rail at risk: two bumps in place of three, the east
        ring stage about 91 um from the nearer one, and as many ring
@@ -614,12 +618,13 @@ finding whose cover names it stays open until then.
        pattern, and the M5 straps are centred on the core instead.
      - the IR estimate of run ``square-1`` (``VDD_AO`` 2.01%, ``VSS``
        1.67%, ``VDD_SW`` 1.19% with the straps centred), closed for the
-       estimate. ``ir`` in the sign-off run is to be run in ``signoff-15``.
+       estimate, and by ``ir`` in ``signoff-15`` (``VDD_AO`` 1.17%).
    * - Q6
      - Setup at the seam keeps about 90 ps for skew, since each side keeps
        560 ps inside (1,250 ps less 650 ps and 40 ps), not 600 ps.
      - minor
      - The plan takes 90 ps, and the top's 15 ps of skew fits within it.
      - ``seam-timing`` at SS with 15 ps of skew either way (825.3 ps of
-       setup at zero skew on release 2.0's models in run ``seam-1``). On the
-       square part's views it is to be run in ``signoff-15``.
+       setup at zero skew on release 2.0's models in run ``seam-1``, and
+       695.7 ps at -15 ps of skew on the square part's views in run
+       ``square-2``), closed.

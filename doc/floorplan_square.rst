@@ -18,8 +18,8 @@ and the chain step. The layout scripts of this part are ``flow/square``
 (``plan.tcl``, ``floorplan.tcl``, ``macros.tcl`` and ``pins.tcl``), and every
 later stage runs the shared scripts in ``flow``. You build it with
 ``make PART=square`` into ``build/square``. The figures below come from the
-layout of run ``square-1`` unless a table names another run. The columns
-for the release sign-off (``signoff-15``) stay open until it has run.
+layout of run ``square-1`` unless a table names another run, and the
+release sign-off ``signoff-15`` rebuilt that layout bit for bit.
 
 Area and outline
 ----------------
@@ -50,11 +50,11 @@ within the specification's 49,500 um². Nothing is added to reach 52%.
 ==================================  ==================  ==================  ==================
 figure                              first placement     ECO stage (flow)    ``signoff-15``
 ==================================  ==================  ==================  ==================
-cells                               60,199              64,188              ``TBD``
-cell area                           9,421.3 um²         9,827.3 um²         ``TBD``
-taps                                219.3 um²           219.3 um²           ``TBD``
-utilization                         51.1%               52.0%               ``TBD``
-SLVT share (limit 32%)              10.9%               9.4%                ``TBD``
+cells                               60,199              64,188              64,188
+cell area                           9,421.3 um²         9,827.3 um²         9,827.3 um²
+taps                                219.3 um²           219.3 um²           219.3 um²
+utilization                         51.1%               52.0%               52.0%
+SLVT share (limit 32%)              10.9%               9.4%                9.4%
 ==================================  ==================  ==================  ==================
 
 The first placement confirmed the side, so no other outline was tried.
@@ -311,8 +311,8 @@ All figures are at 1.0 times the workload, against the limit of 2.4%:
 run         database                     ``VDD_SW``  ``VDD_AO``  ``VSS``
 ==========  ===========================  ==========  ==========  ==========
 square-1    placement, ``make ir``       1.19%       2.01%       1.67%
-signoff-15  sign-off                     ``TBD``     ``TBD``     ``TBD``
-signoff-15  own ``signoff-ir``           ``TBD``     ``TBD``     ``TBD``
+signoff-15  sign-off                     1.83%       1.17%       1.80%
+signoff-15  own ``signoff-ir``           1.08%       2.14%       1.74%
 ==========  ===========================  ==========  ==========  ==========
 
 Clocks
@@ -323,19 +323,21 @@ those of release 2.0 (:doc:`floorplan`, Clocks and Clock trees). The root
 gate stands under the ``eng_clk`` pin, which is now in the pixel run at the
 north centre, and the ``fab_clk`` tree stays in the band. Every engine of a
 row has its own ``fab_clk`` tree, and the ring seam depends on its insertion
-at FF (:doc:`integration_square`, Ring seam timing). Figures in ps:
+at FF (:doc:`integration_square`, Ring seam timing). Figures in ps, from
+the clocks and slack checks of ``signoff-15``, release 2.0's from ``signoff-14``:
 
-==================================  =============================  ==================
-figure                              release 2.0 (``signoff-13``)   ``signoff-15``
-==================================  =============================  ==================
-register arrival at SS, latest      394.2 to 424.8 (mean 412.3)    ``TBD``
-skew at SS                          30.6                           ``TBD``
-register arrival at FF, earliest    204.7 to 221.3 (mean 213.5)    ``TBD``
-``eng_clk`` register pins, slew TT  37.5                           ``TBD``
-``fab_clk`` register pins, slew TT  23.2                           ``TBD``
-worst setup at SS                   +26.6                          ``TBD``
-worst hold at FF                    +9.4                           ``TBD``
-==================================  =============================  ==================
+==================================  ==================  ==================
+figure                              release 2.0         square part
+==================================  ==================  ==================
+``eng_clk`` mean arrival at SS      382.7               375.4
+``eng_clk`` mean arrival at FF      --                  218.5
+``fab_clk`` mean arrival at SS      --                  165.5
+skew at SS                          32.2                31.2
+port skew at SS                     13.7                15.4
+clock pin slew at TT                35.8                38.5
+worst setup at SS                   +26.6               +24.5
+worst hold at FF                    +9.4                +12.3
+==================================  ==================  ==================
 
 After the ECO of run ``square-1`` the flow's own timer read +16.4 ps of
 setup at SS, +12.4 ps of hold at FF and a worst clock pin slew of 57.2 ps at
@@ -350,10 +352,10 @@ specified SRAM power of release 2.0 (45.3 mW):
 ==============================  ============================  ==================
 power                           release 2.0 (``signoff-13``)  ``signoff-15``
 ==============================  ============================  ==================
-peak workload                   95.1 mW                       ``TBD``
-macros, from the kit's views    25.3 mW                       ``TBD``
-registers, tree and logic       24.4 mW                       ``TBD``
-specified SRAM power            45.3 mW                       ``TBD``
+peak workload                   95.1 mW                       94.3 mW
+macros, from the kit's views    25.3 mW                       25.4 mW
+registers, tree and logic       24.4 mW                       23.6 mW
+specified SRAM power            45.3 mW                       45.3 mW
 ==============================  ============================  ==================
 
 Timing exceptions
@@ -367,6 +369,166 @@ counts this part's routed block.
 
 .. Exception tables: generated by make exceptions-doc from build/exceptions/table.txt, do not edit.
 
-The tables are written here by ``make PART=square exceptions-doc``.
+Path exceptions, counted on signoff-15:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 16 18 24
+
+   * - exception
+     - written reason
+     - endpoints by mode
+     - example endpoint
+     - why no functional path inside one clock loses a check
+   * - interfaces.sdc line 55: ``set_max_delay $eng_period -from [get_ports $inputs]``
+     - Ports without a budget in this mode. They carry nothing that the mode judges: scan data outside shift, the engine's streams while it is off, and every functional port during shift.
+     - func 16, off 307, shift 776, bist 16
+     - func: ``u_core/u_search.window_reads[14]$_DFF_P_/SI (setup from scan_in[4])``
+     - Matches no register pair inside one clock. Starts only at input ports that the mode gives no budget, which no register launches. The bound replaces a clock relation from a zero input delay, and hold from these ports stays checked.
+   * - interfaces.sdc line 56: ``set_max_delay $eng_period -to [get_ports $outputs]``
+     - Ports without a budget in this mode. They carry nothing that the mode judges: scan data outside shift, the engine's streams while it is off, and every functional port during shift.
+     - func 16, off 2, shift 373, bist 16
+     - func: ``scan_out[11] (setup from u_core/u_back_end.u_token_emitter.u_token_output.main_data[21]$_DFFE_PP_/QN)``
+     - Matches no register pair inside one clock. Ends only at output ports that the mode gives no budget. The registers behind them keep every other check, and hold at these ports stays checked.
+   * - interfaces.sdc line 69: ``set_max_delay $eng_period -ignore_clock_latency -from $async_in``
+     - Asynchronous ports. The power request and both resets are synchronized inside, and the acknowledge is a four-phase handshake that the power manager synchronizes, so they get one engine period for wire and buffers instead of a clock relation, and no hold check.
+     - func 817, off 815, shift 2,109, bist 817
+     - func: ``tok_tvalid (setup from eng_rst_n)``
+     - Matches no register pair inside one clock. Starts only at ``pm_power_req``, ``eng_rst_n`` and ``fab_rst_n``, which no register launches. The bound covers the wire and buffers up to their synchronizers, and also the reset paths through the synchronizer bypass described below.
+   * - interfaces.sdc line 70: ``set_max_delay $eng_period -ignore_clock_latency -to [get_ports pm_power_ack]``
+     - Asynchronous ports. The power request and both resets are synchronized inside, and the acknowledge is a four-phase handshake that the power manager synchronizes, so they get one engine period for wire and buffers instead of a clock relation, and no hold check.
+     - func 1, off 1, shift 1, bist 1
+     - func: ``pm_power_ack (setup from u_aon/u_power_control.pm_power_ack$_DFFE_PP_/QN)``
+     - Matches no register pair inside one clock. Ends only at the acknowledge pin, which the power manager synchronizes. The register behind it keeps its other checks.
+   * - interfaces.sdc line 71: ``set_false_path -hold -from $async_in``
+     - Asynchronous ports. The power request and both resets are synchronized inside, and the acknowledge is a four-phase handshake that the power manager synchronizes, so they get one engine period for wire and buffers instead of a clock relation, and no hold check.
+     - func 812 (817), off 715 (815), shift 2,107 (2,109), bist 812 (817)
+     - func: ``u_core/u_reset_sync.stage1$_DFF_PN0_/RESETN (removal from fab_rst_n)``
+     - Matches no register pair inside one clock. Endpoints left with no hold check at all: 4 in func, 2 in off, 38 in shift, 4 in bist, for example ``u_aon/u_fab_reset_sync.stage1$_DFF_PN0_/RESETN``. Removes hold and removal checks from the three asynchronous pins only. Their setup and recovery stay bounded by the maximum delay above, and paths that a register launches keep their hold checks.
+   * - interfaces.sdc line 72: ``set_false_path -hold -to [get_ports pm_power_ack]``
+     - Asynchronous ports. The power request and both resets are synchronized inside, and the acknowledge is a four-phase handshake that the power manager synchronizes, so they get one engine period for wire and buffers instead of a clock relation, and no hold check.
+     - func 1, off 1, shift 1, bist 1
+     - func: ``pm_power_ack (output hold from u_aon/u_power_control.pm_power_ack$_DFFE_PP_/QN)``
+     - Matches no register pair inside one clock. Endpoints left with no hold check at all: 1 in func, 1 in off, 1 in shift, 1 in bist, for example ``pm_power_ack``. Removes only the hold check at the acknowledge pin. Its setup stays bounded by the maximum delay above.
+   * - interfaces.sdc line 78: ``set_max_delay $eng_period -ignore_clock_latency -from [get_clocks eng_clk] -to [get_clocks fab_clk]``
+     - Clock crossings. eng_clk and fab_clk are asynchronous, and every crossing goes through a synchronizer, a toggle handshake or a qualified quasi-static bus.
+     - func 53, off 1, shift 53, bist 53
+     - func: ``u_aon/u_ahb_regs.counter_data[2]$_DFFE_PP_/D (setup from u_core/u_engine_control.snap_bist_cycles[2]$_DFF_P_/QN)``
+     - Matches no register pair inside one clock. Matches only paths from ``eng_clk`` to ``fab_clk``, which are asynchronous. Setup between them becomes a bound of one engine period without clock latency.
+   * - interfaces.sdc line 79: ``set_max_delay $eng_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks eng_clk]``
+     - Clock crossings. eng_clk and fab_clk are asynchronous, and every crossing goes through a synchronizer, a toggle handshake or a qualified quasi-static bus.
+     - func 122, off 4, shift 38, bist 122
+     - func: ``tok_tvalid (setup from u_aon/u_power_control.engine_held$_DFFE_PP_/QN)``
+     - Matches no register pair inside one clock. Matches only paths from ``fab_clk`` to ``eng_clk``, which are asynchronous. Setup between them becomes a bound of one engine period without clock latency.
+   * - interfaces.sdc line 80: ``set_false_path -hold -from [get_clocks eng_clk] -to [get_clocks fab_clk]``
+     - Clock crossings. eng_clk and fab_clk are asynchronous, and every crossing goes through a synchronizer, a toggle handshake or a qualified quasi-static bus.
+     - func 53, off 1, shift 53, bist 53
+     - func: ``u_aon/u_engine_reset_sync.stage1$_DFF_P_/D (hold from eng_rst_n)``
+     - Matches no register pair inside one clock. Every endpoint that it covers keeps a hold check from other paths. Removes hold only between the clocks, where it has no meaning. Setup stays bounded by the maximum delay of the same pair, and hold inside each clock is untouched.
+   * - interfaces.sdc line 81: ``set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks eng_clk]``
+     - Clock crossings. eng_clk and fab_clk are asynchronous, and every crossing goes through a synchronizer, a toggle handshake or a qualified quasi-static bus.
+     - func 122, off 4, shift 38, bist 122
+     - func: ``u_core/u_reset_sync.stage1$_DFF_PN0_/RESETN (removal from fab_rst_n)``
+     - Matches no register pair inside one clock. Endpoints left with no hold check at all: 6 in func, 4 in off, 37 in shift, 6 in bist, for example ``u_core/u_engine_control.u_bist_sync.stage1$_DFF_P_/D``. Removes hold only between the clocks, where it has no meaning. Setup stays bounded by the maximum delay of the same pair, and hold inside each clock is untouched.
+
+Case analysis, with the endpoints that each constant leaves untimed, on signoff-15:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 16 18 24
+
+   * - constant
+     - written reason
+     - endpoints untimed
+     - example endpoint
+     - why no functional path inside one clock loses a check
+   * - func.sdc line 10: ``set_case_analysis 0 [get_ports test_mode]``
+     - Test controls off. The layout flow sets test_ports_free so that the scan enable stays free and shift paths get hold repair.
+     - func 0
+     -  
+     - Holds the static test control at its mission value, so only the test bypasses and overrides are cut. Shift mode times them.
+   * - func.sdc line 11: ``set_case_analysis 0 [get_ports scan_en]``
+     - Test controls off. The layout flow sets test_ports_free so that the scan enable stays free and shift paths get hold repair.
+     - func 0
+     -  
+     - Holds the scan enable at its mission value. The shift paths that it deselects are timed in shift mode.
+   * - off.sdc line 8: ``set_case_analysis 0 [get_ports test_mode]``
+     - Test controls off.
+     - off 1,275
+     - ``pix_tready``
+     - With ``test_mode`` low the stored isolation and engine hold act, so the clamps close and the engine stays in reset. The paths that this silences are timed in func and bist.
+   * - off.sdc line 9: ``set_case_analysis 0 [get_ports scan_en]``
+     - Test controls off.
+     - off 0
+     -  
+     - Holds the scan enable at its mission value, as in func.
+   * - off.sdc line 14: ``set_case_analysis 0 [get_pins {u_aon/u_power_control.isolation$*/QN}]``
+     - Isolation on and engine held. The ASAP7 flops give only QN, so 0 there is a stored 1.
+     - off 390
+     - ``scan_out[0]``
+     - Isolation stays on for the whole mode, so the clamps pass only their constant. The clamped paths are timed in func and bist, where isolation is off.
+   * - off.sdc line 15: ``set_case_analysis 0 [get_pins {u_aon/u_power_control.engine_held$*/QN}]``
+     - Isolation on and engine held. The ASAP7 flops give only QN, so 0 there is a stored 1.
+     - off 7
+     - ``u_aon/u_power_control.wait_count[3]$_DFFE_PP_/SI``
+     - The engine is held for the whole mode. The paths from the hold register are timed in func and bist.
+   * - off.sdc line 19: ``set_case_analysis 1 [get_pins {u_core/u_reset_sync.stage2$*/QN}]``
+     - Engine reset asserted. Constants don't pass through the reset synchronizer's flops, so its output stage is held here too (QN 1 is reset).
+     - off 1,186
+     - ``u_core/u_back_end.build_started$_DFFE_PP_/D``
+     - The engine reset stays asserted for the whole mode, and a constant does not pass through the synchronizer's flops. The engine registers that it holds are timed in func and bist.
+   * - shift.sdc line 9: ``set_case_analysis 1 [get_ports test_mode]``
+     - Test controls on. test_mode also forces isolation off and releases the engine reset, so shift never passes a closed clamp.
+     - shift 0
+     -  
+     - Shift runs with ``test_mode`` high. The functional paths that it cuts are timed in func and bist.
+   * - shift.sdc line 10: ``set_case_analysis 1 [get_ports scan_en]``
+     - Test controls on. test_mode also forces isolation off and releases the engine reset, so shift never passes a closed clamp.
+     - shift 0
+     -  
+     - Shift runs with ``scan_en`` high. The functional data paths that it deselects are timed in func and bist.
+   * - bist.sdc line 9: ``set_case_analysis 0 [get_ports test_mode]``
+     - Test controls off. The BIST select stays free, so both the BIST and the functional paths into the macros are timed.
+     - bist 0
+     -  
+     - Holds the static test control at its mission value, as in func.
+   * - bist.sdc line 10: ``set_case_analysis 0 [get_ports scan_en]``
+     - Test controls off. The BIST select stays free, so both the BIST and the functional paths into the macros are timed.
+     - bist 0
+     -  
+     - Holds the scan enable at its mission value, as in func.
+
+Endpoints that the asynchronous inputs reach, on signoff-15. The gate is the first one past buffers and inverters where most of the port's paths join other logic. The last column counts the endpoints that keep setup and hold paths through that gate once every exception is in.
+
+================  =====  =========  =============================  ====================  ====================
+port              mode   endpoints  gate                           through it, by input  kept, setup and hold
+================  =====  =========  =============================  ====================  ====================
+``pm_power_req``  func   1          ``u_aon/_4371_`` (AND2x2)      1 (A 1)               1, 1
+``eng_rst_n``     func   9          ``u_core/_076085_`` (NAND2x1)  5 (B 5)               5, 0
+``fab_rst_n``     func   816        ``u_aon/_2724_`` (OA222x2)     814 (A2 1, C1 813)    813, 725
+``pm_power_req``  off    1          ``u_aon/_4371_`` (AND2x2)      1 (A 1)               1, 1
+``eng_rst_n``     off    4          ``u_aon/_4368_`` (AND2x2)      1 (A 1)               1, 1
+``fab_rst_n``     off    812        ``u_aon/_2724_`` (OA222x2)     810 (A2 1, C1 809)    809, 713
+``pm_power_req``  shift  1          ``u_aon/_4371_`` (AND2x2)      1 (A 1)               1, 1
+``eng_rst_n``     shift  1,381      ``u_core/_072595_`` (AND2x2)   1,374 (B 1,374)       1,375, 0
+``fab_rst_n``     shift  729        ``u_aon/_2724_`` (OA222x2)     727 (C1 727)          727, 725
+``pm_power_req``  bist   1          ``u_aon/_4371_`` (AND2x2)      1 (A 1)               1, 1
+``eng_rst_n``     bist   9          ``u_core/_076085_`` (NAND2x1)  5 (B 5)               5, 0
+``fab_rst_n``     bist   816        ``u_aon/_2724_`` (OA222x2)     814 (A2 1, C1 813)    813, 725
+================  =====  =========  =============================  ====================  ====================
+
+Totals on signoff-15:
+
+=====  ===============  ===============  =================  ===================  =========
+mode   timed endpoints  exception calls  endpoints, summed  endpoints, distinct  constants
+=====  ===============  ===============  =================  ===================  =========
+func   28,186           12               2,018              873                  2
+off    27,020           16               1,951              1,129                5
+shift  28,183           16               5,551              2,754                2
+bist   28,186           12               2,018              873                  2
+all    111,575          56               11,538             5,629                11
+=====  ===============  ===============  =================  ===================  =========
+
+Path exceptions come from 10 lines and constants from 11, 21 in all. The summed endpoints add the calls of every mode, with setup and hold paths alike, so an endpoint that two exceptions cover counts twice.
 
 .. End of the exception tables.

@@ -1,5 +1,5 @@
 netsim-4: the square part's netlist runs at FF and the simulator's 1 ps
-======================================================================
+=======================================================================
 
 The project's netlist simulations (``make netsim``, the locked bench's
 ``bist``, ``bist_fault`` and ``power`` runs on the routed netlist with the

@@ -29,7 +29,9 @@ The records of the runs are in this folder: ``multiplier_candidates.rst``,
 ``erratum-1.rst``, ``erratum-2.rst``, ``netsim-3.rst``, ``mutants-4.rst``,
 ``rebuild-lock-1.rst``, ``signoff-13.rst`` and ``signoff-14.rst``, which also
 records ``release-4``. Release 2.1, the square derivative, adds
-``abutment-1.rst``.
+``square-1.rst``, ``seam-1.rst``, ``abutment-1.rst``, ``square-2.rst``,
+``netsim-4.rst`` and ``signoff-15.rst``, which also records ``release-5``
+and ``release-6``. From ``square-1`` on, a row names the part it ran on.
 
 .. list-table::
    :header-rows: 1
@@ -715,6 +717,26 @@ records ``release-4``. Release 2.1, the square derivative, adds
      - 0
      - 9,898
      - 51.6%
+   * - square-1
+     - the square part's first layout: core 216.00 um from the netlist, macros in columns at the west and east edges, pins from release 2.0's order on M5; the IR estimate before routing kept release 2.0's south row once the M5 straps were centred; the first route left 943 violations at the histogram pins, and the column half an M5 pitch east closed it
+     - ECO, square
+     - +16.4
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 9,827
+     - 52.0%
+   * - seam-1
+     - the row-of-four seam timing on release 2.0's views, with 15 ps of skew either way and the tolerated skew confirmed
+     - seam timing, 1200
+     -
+     -
+     - +52.6
+     -
+     -
+     -
+     -
    * - abutment-1
      - the ring abutment checks on release 2.0's and square-1's abstract, DEF and GDS: release 2.0's abstract fails on its whole-die obstruction, a trimmed copy and square-1's pass, and the kit's deck finds nothing new across either seam
      - abutment-check FAIL on 2.0 (31 problems), PASS on its trimmed copy and on square-1; seam-drc PASS on both parts (7.4 and 5.1 min); both faults caught on both
@@ -725,3 +747,23 @@ records ``release-4``. Release 2.1, the square derivative, adds
      -
      -
      -
+   * - square-2
+     - the square part's timing classes and 20 worst endpoints of every mode beside release 2.0's, the 533 hold cells at the ring inputs, and the seam of a row of four on its own views
+     - timing classes, square
+     - +17.6
+     - 0
+     - +84.5 (seam, FF)
+     -
+     -
+     - 9,827
+     - 52.0%
+   * - netsim-4
+     - the square part's netlist runs failed at FF on token 30: the simulator's 1 ps rounding put the heads' write clock first, against the timer's 0.3 ps the other way; the wrapper at 1 fs follows the timer, and netsim-head-order checks the timer's order
+     - netlist simulation, square
+     -
+     -
+     -
+     -
+     -
+     - 9,827
+     - 52.0%
