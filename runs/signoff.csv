@@ -68,3 +68,28 @@ match_engine_eco1,setup_slack_ns,0.030253
 match_engine_eco1,synth_cells,53741
 match_engine_eco1,timed_endpoints,111526
 match_engine_eco1,wire_length_um,648152
+match_engine_square,analysis_cycles_per_pixel,0.999268
+match_engine_square,bench_analysis_cycles,16372
+match_engine_square,bench_analysis_pixels,16384
+match_engine_square,bench_bist_cycles,5135
+match_engine_square,bench_cache_off_match_cycles,42771
+match_engine_square,bench_cache_off_match_pixels,16384
+match_engine_square,bench_match_cycles,42771
+match_engine_square,bench_match_pixels,16384
+match_engine_square,bench_search_max_cycles,7
+match_engine_square,cache_off_match_cycles_per_pixel,2.61053
+match_engine_square,cell_area_um2,9827.31
+match_engine_square,core_area_um2,46656
+match_engine_square,die_area_um2,48540.9
+match_engine_square,die_aspect,1
+match_engine_square,excepted_endpoints,11538
+match_engine_square,exceptions,21
+match_engine_square,hold_slack_ns,0.01232
+match_engine_square,match_cycles_per_pixel,2.61053
+match_engine_square,max_delays_ns,10.833
+match_engine_square,period_ns,0.833
+match_engine_square,power_mw,94.3083
+match_engine_square,setup_slack_ns,0.024511
+match_engine_square,synth_cells,53975
+match_engine_square,timed_endpoints,111575
+match_engine_square,wire_length_um,616954
