@@ -767,3 +767,33 @@ and ``release-6``. From ``square-1`` on, a row names the part it ran on.
      -
      - 9,827
      - 52.0%
+   * - signoff-15
+     - ``make signoff`` with ``--record`` from an empty build folder in a fresh clone at ``7aa8e55``, both parts side by side; release 2.0's layout bit for bit that of signoff-14, the square's that of square-1
+     - SIGNOFF PASS on both, 28 checks passed each; own scripts: RTL 6 of 6, 1200 15 of 15, square 15 of 18 (views check and the netlist runs at FF), then 15 of 15 and 18 of 18 at ``e6ee26e``
+     - +24.5 (square)
+     - 0
+     - +12.3 (square)
+     - 0
+     - 0
+     - 9,827 (square)
+     - 52.0% (square)
+   * - release-5
+     - ``signoff run --release`` on the 1200 part of signoff-15's build, with the recorded figures compared
+     - SIGNOFF PASS, 29 checks passed (record 26 of 26)
+     - +26.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 9,898
+     - 51.6%
+   * - release-6
+     - ``signoff run --release`` on the square part of signoff-15's build, with the recorded figures compared
+     - SIGNOFF PASS, 29 checks passed (record 27 of 27)
+     - +24.5
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 9,827
+     - 52.0%
