@@ -49,19 +49,16 @@ core (offset 2.544 um), so that the first and last pairs stand half a pitch
 from the edges. With it every rail is under the limit and the south row
 keeps release 2.0's pattern (``VDD_AO`` at x 25 and 125 um, ``VSS`` at 75 and
 175 um). Centring the M6 straps too cut the north island's ``VSS`` off from
-the main net (``PSM-0069`` at the grid stage), so M6 keeps the kit's offset.
+the main net (the grid stage's connectivity check failed), so M6 keeps the
+kit's offset.
 
 Routing
 -------
 
 The first route left 943 violations, all at the pins of the histogram
 register files on the east edge (552 M4 spacing, 234 M4 shorts, 153 M4
-end-of-line, 4 V5 cut spacing)::
-
-    [WARNING DRT-9910] 943 violations are left after 4 rounds; this layout does not close.
-      17 at ( 209.56 37.44 ) - ( 209.62 38.76 ): pins or wires hemmed in by obstructions or supply wires
-
-On the common grid those pins lie under an M5 track, which release 2.0's
+end-of-line, 4 V5 cut spacing), in clusters of 17 along x 209.56 um from
+y 37 um up, where the router found pins hemmed in. On the common grid those pins lie under an M5 track, which release 2.0's
 floorplan had already met and cured by moving the column half an M5 pitch.
 With the same shift the second route ended with no violations, and the
 timing ECO left:
