@@ -72,10 +72,14 @@ python-check:
 	@python3 scripts/check_python.py requirements.txt
 
 # Write a stamp of the inputs' contents, touching it only when they change
+# Each make writes its own temporary file, named by its shell's process id, so that two makes that check the same
+# stage at once (CI's early run and floorplan checks after placement) neither remove each other's file nor see a
+# half-written one as a change. The rename is atomic.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS)"; echo "parameters: $(PARAMETERS)"; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+	@new=$@.new.$$$$; \
+	{ echo "$(TOOL_VERSIONS)"; echo "parameters: $(PARAMETERS)"; sha256sum $(1); } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$(@D): inputs changed"; fi
 endef
 
 # Run one layout stage and show its report
