@@ -31,7 +31,7 @@ The records of the runs are in this folder: ``multiplier_candidates.rst``,
 records ``release-4``. Release 2.1, the square derivative, adds
 ``square-1.rst``, ``seam-1.rst``, ``abutment-1.rst``, ``square-2.rst``,
 ``netsim-4.rst`` and ``signoff-15.rst``, which also records ``release-5``
-and ``release-6``. From ``square-1`` on, a row names the part it ran on.
+and ``release-6``, and ``ci-1.rst``. From ``square-1`` on, a row names the part it ran on.
 
 .. list-table::
    :header-rows: 1
@@ -797,3 +797,13 @@ and ``release-6``. From ``square-1`` on, a row names the part it ran on.
      - 0
      - 9,827
      - 52.0%
+   * - ci-1
+     - ``.ci/run`` on the submission of release 2.1, failing at release 2.0's floorplan check, then in a fresh clone at ``519e6c7`` with the stamps fixed
+     - 15 of 16, ``ci-floorplan`` of the 1200 part failed (two makes sharing a stamp's temporary file); then 16 of 16 in 17 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
