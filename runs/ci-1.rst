@@ -1,5 +1,5 @@
 ci-1: CI failed on release 2.1 at the floorplan check of release 2.0's part
-==========================================================================
+===========================================================================
 
 CI on the submission of release 2.1 (commit ``6e50c2d``) stopped after 778 s
 with exit code 2. Its last lines were::
