@@ -31,7 +31,7 @@ The records of the runs are in this folder: ``multiplier_candidates.rst``,
 records ``release-4``. Release 2.1, the square derivative, adds
 ``square-1.rst``, ``seam-1.rst``, ``abutment-1.rst``, ``square-2.rst``,
 ``netsim-4.rst`` and ``signoff-15.rst``, which also records ``release-5``
-and ``release-6``, and ``ci-1.rst``. From ``square-1`` on, a row names the part it ran on.
+and ``release-6``, ``ci-1.rst`` and ``signoff-16.rst``. From ``square-1`` on, a row names the part it ran on.
 
 .. list-table::
    :header-rows: 1
@@ -807,3 +807,13 @@ and ``release-6``, and ``ci-1.rst``. From ``square-1`` on, a row names the part 
      -
      -
      -
+   * - signoff-16
+     - ``make signoff`` with ``--record`` from an empty build folder in a fresh clone at ``519e6c7`` (the stamp fix), both parts side by side; both layouts bit for bit those of signoff-15
+     - SIGNOFF PASS on both, 28 checks passed each; own scripts: RTL 6 of 6, 1200 15 of 15, square 18 of 18; runs/signoff.csv unchanged
+     - +24.5 (square)
+     - 0
+     - +12.3 (square)
+     - 0
+     - 0
+     - 9,827 (square)
+     - 52.0% (square)
