@@ -365,10 +365,12 @@ first lengths. The token pass reads them back and fills three lengths a
 cycle, so it emits one code-length token every four cycles. The builder
 starts once the last position has left the token pipeline and the histograms
 are idle. The positions that a backreference covers follow it through the
-pipeline one a cycle, so with ``tok_tready`` high the end-of-image token
-follows the last match-pass token by at most 1,070 cycles, plus one cycle for
-each position that this token covers when it is a backreference. The 1,070
-cycles are within the limit of 1,200.
+pipeline one a cycle. When the image's number of positions is not a multiple
+of four, the last word of pixels is fetched only after the word before it has
+been used, which can add three cycles after a final backreference. So with
+``tok_tready`` high the end-of-image token follows the last match-pass token
+by at most 1,072 cycles, plus one cycle for each position that this token
+covers. The 1,072 cycles are within the limit of 1,200.
 
 *Release 1.2*: the code builder is unchanged. With ``CACHE_OFF`` set the 32
 cache symbols of the green alphabet have zero counts and so get length 0,

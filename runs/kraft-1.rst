@@ -68,8 +68,10 @@ example ``one_pixel`` 1,210 cycles from its first beat against 918 and
 ``photo`` 60,149 against 59,857. With ``tok_tready`` high the end-of-image
 token follows the last match-pass token by 1,069 or 1,070 cycles, plus one
 for each position that token covers, over all cases, within the
-specification's limit of 1,200 (the bound of 1,070 is derived in the
-specification's Code builder section). Every beat and every token up
+specification's limit of 1,200. The bound of 1,070 that the specification
+then gave missed three cycles after a final backreference in an image whose
+number of positions is not a multiple of four, which no case has, and is now
+1,072 (``end-of-image-1.rst``). Every beat and every token up
 to the last match-pass token keeps release 1.0's cycle, which the bench's
 timing check holds in its first part.
 

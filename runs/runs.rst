@@ -35,7 +35,7 @@ and ``release-6``, ``ci-1.rst`` and ``signoff-16.rst``. Release 2.2, which
 mends the code lengths and the ``SNAPSHOT`` behind ``START``, adds
 ``kraft-1.rst``, ``snapshot-1.rst``, ``lockstep-2.rst``, ``mend-1.rst`` and
 ``signoff-18.rst``, which also records ``signoff-17``, ``ci-2``, ``release-7``
-and ``release-8``. From
+and ``release-8``, and ``end-of-image-1.rst``. From
 ``square-1`` on, a row names the part it ran on.
 
 .. list-table::
